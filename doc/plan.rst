@@ -1,0 +1,306 @@
+Specification
+=============
+
+Seacoast-CFW weights each beamformed pixel of the flaw detector by its phase coherence factor (PCF) and its sign
+coherence factor (SCF). It receives 16 channels of 12-bit RF for each firing, turns them into analytic samples with a
+Hilbert filter, and keeps them in a trace store of eight SRAM macros. For each pixel it then reads one sample per
+channel at the indices that the delay law gives, finds the phase of each sample, and emits the coherent amplitude
+weighted by both factors. It is one flat block, ``seacoast_cfw``, on IHP SG13G2 at 133 MHz at the long-life grade.
+
+The ports, registers and handshakes are specified in :doc:`interface`. This page fixes the arithmetic, the
+pipeline, the units, the clocking and the floorplan. The reference model (``model/cfw_model.py``) is bit-exact to the
+formulas below.
+
+Firing
+------
+
+A firing is acquired, then imaged, because the store has one port per macro and holds one firing. In the acquisition
+phase 16 channels of WINDOW samples arrive channel by channel, two samples a cycle. In the imaging phase four index
+beats make one pixel, with the 16 indices in channel order, and PIXELS pixels end the firing. WINDOW, PIXELS and GAIN
+are taken at the first sample transfer of the firing (:doc:`interface`, section "Firing").
+
+Number formats
+--------------
+
+============================= ========= =========== ==========================================================
+Value                         Bits      Signed      Scale
+============================= ========= =========== ==========================================================
+RF sample x                   12        yes         input LSB
+analytic sample I, Q          12        yes         input LSB
+phase p                       12        yes         pi/2048 per LSB, -2048 is -pi
+offset phase p'               12        yes         p with bit 11 inverted
+S1, S1' (sum of 16 phases)    16        yes         phase LSB
+S2, S2' (sum of 16 squares)   27        no          phase LSB squared
+variance V, V'                31        no          16 x S2 - S1 x S1
+root R                        16        no          floor(sqrt(min(V, V')))
+GAIN                          16        no          12 fraction bits
+PCF                           16        no          15 fraction bits, 32768 is 1.0
+sign count P                  5         no          samples with I >= 0, 0 to 16
+SCF                           16        no          15 fraction bits, from the table below
+coherent sums SI, SQ          16        yes         input LSB
+magnitude M                   16        no          floor(sqrt(SI x SI + SQ x SQ))
+weight W                      16        no          floor(PCF x SCF / 32768), 15 fraction bits
+``pix_data``                  32        no          M x W, 15 fraction bits
+============================= ========= =========== ==========================================================
+
+Every width holds its full range, so no value wraps except the phase angle, which is taken modulo 2 pi.
+
+Hilbert filter
+--------------
+
+Each channel is filtered on its own, with x[n] = 0 outside 0 <= n < WINDOW. The filter is a 31-tap antisymmetric
+Hilbert transformer, a Hamming-windowed ideal response 2/(pi k) for odd k, scaled by 2048 and rounded:
+
+=== ===== === ===== === ===== === =====
+k   C(k)  k   C(k)  k   C(k)  k   C(k)
+=== ===== === ===== === ===== === =====
+1   1292  5   207   9   65    13  16
+3   401   7   117   11  34    15  8
+=== ===== === ===== === ===== === =====
+
+For each sample n of a channel:
+
+- I[n] = x[n]
+- A[n] = sum over k = 1, 3, ..., 15 of C(k) x (x[n-k] - x[n+k])
+- Q[n] = clamp((A[n] + 1024) >> 11, -2048, 2047), with an arithmetic shift
+
+Q saturates because a full-scale step gives abs(Q) up to 4279. The two filter lanes share one delay line of 17 beats.
+Lane 0 forms even samples and lane 1 odd samples, so one beat in gives one pair of analytic samples out. Each beat
+in the delay line carries its channel number, and a tap whose beat belongs to another channel, or to no channel, is
+taken as zero. Channels therefore stream back to back, and only the end of the firing drains the line, with eight
+empty beats.
+
+Trace store
+-----------
+
+The store is eight RM_IHPSG13_1P_256x48_c2_bm_bist macros. Samples 2j and 2j+1 of channel c form one word, written to
+macro c mod 8 at address {c[3], j[6:0]}:
+
+=========== ===========
+Word bits   Contents
+=========== ===========
+47:36       I[2j+1]
+35:24       Q[2j+1]
+23:12       I[2j]
+11:0        Q[2j]
+=========== ===========
+
+Index i of channel c reads macro c mod 8 at address {c[3], i[7:1]}, and i[0] selects the high (1) or low (0) half of
+the word. Beat b of a pixel holds channels 4b to 4b+3, so lane l reads macro l for even beats and macro l+4 for odd
+beats, and the four reads of a beat go to four different macros. An index of WINDOW or more gives I = Q = 0.
+
+Every macro input is launched from a register on the falling edge of ``clk_core`` beside the macro's pins. The macro
+samples it on the next rising edge, so the logic before these registers and the hold after them each have half a
+period. The bit mask inputs are tied high, A_DLY is tied high, and the BIST inputs are tied low.
+
+Phase
+-----
+
+The phase of (I, Q) is a vectoring CORDIC on 16-bit x, y and z, computed exactly as follows. Shifts are arithmetic,
+and z wraps modulo 65536.
+
+1. If I < 0, set x = -4I, y = -4Q and z = -32768. Otherwise set x = 4I, y = 4Q and z = 0.
+2. For i = 0 to 11: if y >= 0, set x, y, z to x + (y >> i), y - (x >> i), z + T(i). Otherwise set them to
+   x - (y >> i), y + (x >> i), z - T(i). All three use the values from before the step.
+3. p = bits 15:4 of (z + 8) modulo 65536. If I = Q = 0, p = 0 instead.
+
+=== ===== === ===== === ===== === =====
+i   T(i)  i   T(i)  i   T(i)  i   T(i)
+=== ===== === ===== === ===== === =====
+0   8192  3   1297  6   163   9   20
+1   4836  4   651   7   81    10  10
+2   2555  5   326   8   41    11  5
+=== ===== === ===== === ===== === =====
+
+T(i) is atan(2^-i) in units of pi/32768, rounded.
+
+Reduction
+---------
+
+For the 16 samples of a pixel, with p' = p with bit 11 inverted:
+
+- S1 = sum of p, S2 = sum of p x p, S1' = sum of p', S2' = sum of p' x p'
+- P = count of samples with I >= 0
+- SI = sum of I, SQ = sum of Q
+
+The phase sums fold the four lane values of one beat into the running sums in one cycle. The sign count and the
+coherent sums are formed from the lane inputs, so the magnitude can start while the CORDIC lanes run.
+
+Finishing
+---------
+
+- V = 16 x S2 - S1 x S1 and V' = 16 x S2' - S1' x S1'
+- R = floor(sqrt(min(V, V')))
+- t = (GAIN x R) >> 12, and PCF = 32768 - t if t < 32768, else 0
+- SCF = table below, indexed by P
+- W = (PCF x SCF) >> 15
+- M = floor(sqrt(SI x SI + SQ x SQ))
+- ``pix_data`` = M x W
+
+=== ===== === ===== === ===== === ===== === =====
+P   SCF   P   SCF   P   SCF   P   SCF   P   SCF
+=== ===== === ===== === ===== === ===== === =====
+0   32768 4   4390  8   0     12  4390  16  32768
+1   16904 5   2391  9   257   13  7188
+2   11094 6   1041  10  1041  14  11094
+3   7188  7   257   11  2391  15  16904
+=== ===== === ===== === ===== === ===== === =====
+
+SCF(P) = 32768 x (1 - sqrt(1 - ((2P - 16)/16)^2)), rounded. The standard deviation of the phase is R/16 phase
+LSBs, or R x pi/32768 rad, so PCF = 1 - gamma x sqrt(3) x R/32768 for GAIN = 4096 x sqrt(3) x gamma. The reset value
+0x1BB6 gives gamma = 1. The offset phase gives the smaller variance when the phases cluster around pi, where p wraps.
+
+Pipeline and latency
+--------------------
+
+Cycles count rising edges of ``clk_core`` from the edge of the pixel's last index transfer (edge 0). No stage ever
+stalls: back-pressure is taken up by the output FIFO, and ``idx_ready`` protects the FIFO.
+
+============================================ ========= ==================================================
+Stage                                        Edge      Unit
+============================================ ========= ==================================================
+index register                               0         ``cfw_index``
+falling-edge read-address register           0.5       ``cfw_sram``
+macro samples the address                    1         macro
+read data into capture registers             2         ``cfw_sram``
+bank and half select into lane registers     3         ``cfw_store``
+coherent sums and sign count                 4         ``cfw_reduce``
+CORDIC pre-rotation                          4         ``cfw_cordic``
+CORDIC iterations, two a cycle               5 to 10   ``cfw_cordic``
+squares of p and p'                          11        ``cfw_reduce``
+phase sums                                   12        ``cfw_reduce``
+variance, minimum, root, PCF, SCF, weight,   13 to 26  ``cfw_finish``
+magnitude and product into the output FIFO
+``pix_valid`` high, pixel transferred        27        ``cfw_finish``
+============================================ ========= ==================================================
+
+The latency is therefore exactly 27 cycles without back-pressure, against the limit of 30. Within ``cfw_finish`` the
+14 cycles go to the variances (13 and 14), their minimum (15), the root at two bits a cycle (16 to 23), t and PCF
+(24), W (25) and the product (26). The magnitude runs from edge 5 alongside and waits for its pixel.
+
+At four beats a pixel, one pixel can start every four cycles, so a pixel leaves every four cycles when nothing stalls:
+133.0 MHz / 4 = 33.25 Mpixel/s against the requirement of 33. Up to 7 pixels are in flight between their first beat
+and their transfer at that rate, so the 8-entry output FIFO with one place per pixel never stops the index link.
+
+Units
+-----
+
+Each unit is a module in a file of its own name under ``rtl/``.
+
+========================== ================================================================== =========
+Unit                       Job                                                                Planned
+========================== ================================================================== =========
+``seacoast_cfw``           top: unit instances and port wiring                                0
+``cfw_acq``                sample ingress, channel and pair counters, phase sequencer,        400
+                           firing parameters
+``cfw_hilbert``            shared delay line, two FIR lanes, saturation, write word           6,500
+``cfw_store``              write and read routing, eight ``cfw_sram``, lane registers         2,500
+``cfw_sram``               macro, falling-edge input registers, capture register
+``cfw_index``              index ingress, beat and pixel counters, read addresses,            500
+                           out-of-window detection, output credit
+``cfw_cordic``             one vectoring lane, four instances                                 4 x 2,600
+``cfw_reduce``             eight squarers, coherent sums, sign count, phase accumulators      3,500
+``cfw_finish``             variances, minimum, roots, PCF, SCF, weighting, output FIFO        6,500
+``cfw_regs``               register file and access engine on ``clk_core``                    700
+``cfw_cfg_port``           ``reg_clk`` front end and handshake crossing
+``cfw_bus_pipe``           two register stages of 129 bits, no reset                          300
+``cfw_clock_gate``         sg13g2_slgcp_1, test enable from ``scan_en``
+``cfw_sync``               two-flop synchronizer with a synchronous clear
+``cfw_reset_sync``         reset synchronizer, bypassed in ``test_mode``
+========================== ================================================================== =========
+
+The planned total is 31,300 cells. LANES is 4, since throughput is LANES/16 pixels a cycle and only 4 meets 33
+Mpixel/s. The first synthesis corrects this table (see "Size").
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` drives the datapath, the store, the register file and the bus stages. ``reg_clk`` drives only the
+register port's front end. A register request crosses as a four-phase level handshake. The request level passes a
+two-flop ``cfw_sync`` into ``clk_core``, while the front end holds address, write data and write enable stable, which
+makes them a qualified crossing. The core carries out the access once on the rising request, holds the read data,
+and raises the acknowledge level, which returns through a second ``cfw_sync``. The held address, data and read data
+registers have no reset.
+
+Each reset is asserted asynchronously in its own domain and released through ``cfw_reset_sync``. Each is also carried
+into the other domain by a ``cfw_sync`` that asserts and releases it synchronously, where it only clears the
+handshake synchronizer of that side. A foreign reset therefore never clears a register in the middle of its setup
+window, and a register write is carried out completely or not at all.
+
+Clock gates (``cfw_clock_gate``) are instantiated in the RTL for the acquisition and filter registers, each CORDIC
+lane, the reduction and finishing registers, and each macro's capture register. Every flip-flop is replaced by a scan
+flip-flop. The chains are stitched by location after global placement: eight balanced chains on ``clk_core`` and one
+on ``reg_clk``, falling-edge flip-flops first, none ending on a synchronizer's first stage. In ``shift`` the clock
+gates are open and ``test_mode`` bypasses the reset synchronizers.
+
+``clk_core`` may have a high time of 45% to 55% of its period, which moves its falling edge by up to 0.376 ns. The
+rise-to-fall and fall-to-rise paths of ``clk_core`` carry this as extra uncertainty on top of the 0.225 ns for setup
+and 0.05 ns for hold.
+
+The long-life grade
+-------------------
+
+``constraints/grade.tcl`` applies the grade over the installed kit, and every mode's SDC and the flow source it:
+
+- a late derate of 1.05 x 1.04 = 1.092 on every cell delay (OCV and aging), and 0.95 early
+- 5% early and late on nets
+- a maximum transition of 0.6 ns on every core net
+- a non-default rule of twice the minimum width (0.40 um) on Metal4 and Metal5 for clock trunk nets, which are the
+  clock tree nets that drive a clock buffer or clock gate rather than a register or macro clock pin
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the registers.
+
+=========================== ============ =============== ===============================================
+Ports                       External     Internal        Note
+=========================== ============ =============== ===============================================
+``smp_`` inputs             45% (3.383)  4.135 - 0.225   into the acquisition registers in the west band
+``idx_`` inputs             40% (3.007)  4.511 - 0.225   into the index register in the north band
+``pix_`` outputs            50% (3.759)  3.759 - 0.225   from the FIFO output register in the east band
+``bus_`` in and out         50% (3.759)  3.759 - 0.225   each end of the 1.9 mm bus
+``cfg_`` in and out         40% (16.0)   24.0 - 0.225    ``reg_clk``
+=========================== ============ =============== ===============================================
+
+The bus crosses the block in three segments: half a period from the west pins to stage one at a quarter of the
+width, a full period between the stages, and half a period from stage two to the east pins.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 1.6:1 at a starting utilization of 52%, taken as standard-cell area
+plus macro area over core area on the scanned netlist before the clock tree. The eight macros (596.48 x 118.78 um)
+stand in two columns and four rows, unrotated (R0 or MX), with about 40 um between the columns. Row k holds macro k
+(west) and macro k+4 (east), which is lane k's bank. Rows 0 and 1 face each other across channel A, and rows 2 and 3
+across channel B. Rows 1 and 2 stand back to back across channel C, which carries no macro pins.
+
+The array is shifted west, so that the acquisition band (``cfw_acq``, ``cfw_hilbert``, sample and bus-entry pins) is
+about 200 um wide and the lane band east of the array about 450 um. The lane band holds the four CORDIC lanes in row
+order with the reduction unit among them. ``cfw_finish`` and the output FIFO sit at the east end of the south band,
+with the pixel pins low on the east edge. ``cfw_index`` sits in the north band by the index pins, and ``cfw_cfg_port``
+and ``cfw_regs`` in the south band by the register pins. Each band is sized from its units' cell area at no more than
+60% density before the clock tree. The falling-edge input registers and capture registers sit in channels A and B at
+the pins of their macros. The bus runs through channel C on Metal3 and Metal5, with stage one at about a quarter of
+the width and stage two at about three quarters.
+
+``clk_core`` enters at the middle of the south edge. Its trunk climbs on Metal4 through the gap between the macro
+columns and branches on Metal5 along channel C, with Metal4 spines in the west and east bands. The power grid uses
+Metal1 followpins, Metal5 horizontal straps that also cross the macros' Metal4 supply pins, and TopMetal1 vertical
+straps, which are the block's supply pins. Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Size
+----
+
+The first synthesis at full size is recorded in ``runs/`` with the cell count of each unit against the table under
+"Units".
+
+Known timing hazards
+--------------------
+
+- The macro read path, clock to A_DOUT, is 5.26 to 5.55 ns at the slow corner, or 6.06 ns with the late derate,
+  against 7.29 ns after uncertainty. The capture register takes A_DOUT directly at the pins.
+- The macro input hold of 0.85 to 1.4 ns at the slow corner and 0.3 to 0.64 ns at the fast one is met by the
+  falling-edge launch, with no hold buffers.
+- The phase accumulator adds four lane values and the running sum in one cycle, with its inputs from four lanes
+  stacked up to about 450 um apart.
