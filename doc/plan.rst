@@ -49,7 +49,8 @@ Hilbert filter
 --------------
 
 Each channel is filtered on its own, with x[n] = 0 outside 0 <= n < WINDOW. The filter is a 31-tap antisymmetric
-Hilbert transformer, a Hamming-windowed ideal response 2/(pi k) for odd k, scaled by 2048 and rounded:
+Hilbert transformer. Its coefficients are the ideal response 2/(pi k) for odd k, weighted by
+0.54 + 0.46 cos(pi k/16), scaled by 2048 and rounded:
 
 === ===== === ===== === ===== === =====
 k   C(k)  k   C(k)  k   C(k)  k   C(k)
@@ -112,7 +113,8 @@ i   T(i)  i   T(i)  i   T(i)  i   T(i)
 2   2555  5   326   8   41    11  5
 === ===== === ===== === ===== === =====
 
-T(i) is atan(2^-i) in units of pi/32768, rounded.
+T(i) is atan(2^-i) in units of pi/32768, rounded. The two guard bits are few for small vectors, so a sample of
+magnitude below 64 carries a phase error of up to 27 LSB, and below 4 of up to 112 LSB. Such samples are noise.
 
 Reduction
 ---------
