@@ -106,9 +106,9 @@ Registers are addressed by word. Unlisted addresses read as 0 and ignore writes,
 Addr   Name     Bits   Access Reset    Meaning
 ====== ======== ====== ====== ======== ===============================================================
 0x00   CTRL     0      RW     0        ENABLE: firings may start
-0x01   WINDOW   8:0    RW     256      samples per channel; a write of an odd value or of a value
+0x01   WINDOW   8:0    RW     256      samples per channel; a write whose 32-bit word is odd or
                                        outside 2 to 256 is ignored
-0x02   PIXELS   15:0   RW     1        pixels per firing; a write of 0 is ignored
+0x02   PIXELS   15:0   RW     1        pixels per firing; a write whose bits 15:0 are 0 is ignored
 0x03   GAIN     15:0   RW     0x1BB6   phase coherence gain, 12 fraction bits
 0x04   STATUS   0      W1C    0        OOW: an index of WINDOW or more was read
 0x04   STATUS   2:1    RO     0        STATE: 0 idle, 1 acquisition, 2 drain, 3 imaging
