@@ -1,0 +1,376 @@
+module cfw_finish (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [15:0] gain,
+  input  logic        coh_valid,
+  input  logic [15:0] coh_i,
+  input  logic [15:0] coh_q,
+  input  logic [4:0]  coh_count,
+  input  logic        sum_valid,
+  input  logic [15:0] sum1,
+  input  logic [26:0] sum2,
+  input  logic [15:0] sum1_offset,
+  input  logic [26:0] sum2_offset,
+  output logic        pix_valid,
+  input  logic        pix_ready,
+  output logic [31:0] pix_data,
+  output logic        pixel_written,
+  output logic        pixel_sent
+);
+
+  localparam int ROOT_STAGES = 8;
+  localparam int ENTRIES = 7;
+
+  // SCF for P = 16 down to 0
+  localparam logic [17*16-1:0] SCF = {
+    16'd32768, 16'd16904, 16'd11094, 16'd7188, 16'd4390, 16'd2391, 16'd1041, 16'd257, 16'd0,
+    16'd257, 16'd1041, 16'd2391, 16'd4390, 16'd7188, 16'd11094, 16'd16904, 16'd32768
+  };
+
+  typedef struct packed {
+    logic [15:0] root;
+    logic [16:0] remainder;
+  } root_t;
+
+  // one result bit of the digit-by-digit square root of a 32-bit radicand
+  function automatic root_t root_bit(input root_t state, input logic [1:0] pair);
+    logic [18:0] widened;
+    logic [18:0] trial;
+    logic        take;
+    root_t       result;
+    widened = {state.remainder, pair};
+    trial = {1'b0, state.root, 2'b01};
+    take = widened >= trial;
+    result.root = {state.root[14:0], take};
+    if (take) begin
+      result.remainder = 17'(widened - trial);
+    end else begin
+      result.remainder = 17'(widened);
+    end
+    return result;
+  endfunction
+
+  // Square of a signed 16-bit value as one carry-save sum. The folded partial products of the low 15
+  // bits give low^2, and a negative value adds 2^30 - 2^16 x low, which is written as inverted bits and two
+  // constants so that no carry chain comes before the final adder.
+  function automatic logic [30:0] square_of(input logic [15:0] value);
+    logic [30:0] total;
+    total = {value[15], 13'd0, value[15], 16'd0};
+    for (int i = 0; i < 15; i++) begin
+      total = total + (31'(value[i]) << (2 * i));
+      total = total + (31'(value[15] & !value[i]) << (i + 16));
+      for (int j = i + 1; j < 15; j++) begin
+        total = total + (31'(value[i] & value[j]) << (i + j + 1));
+      end
+    end
+    return total;
+  endfunction
+
+  // valid[e] is high in the cycle after edge e of a pixel
+  logic [26:5] valid;
+
+  // The phase sums of a pixel follow its coherent sums by exactly eight cycles, and the magnitude
+  // stages below need pixels at least four cycles apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[25:13], sum_valid, valid[11:5], coh_valid};
+      assert (sum_valid == valid[12]);
+      assert (!(coh_valid && (valid[5] || valid[6] || valid[7])));
+    end
+  end
+
+  assign pixel_written = valid[26];
+
+  // magnitude squares and their sum
+  logic        square_clk;
+  logic [30:0] square_i;
+  logic [30:0] square_q;
+  logic [4:0]  square_count;
+  logic        radicand_clk;
+  logic [31:0] radicand;
+  logic [4:0]  radicand_count;
+
+  cfw_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (coh_valid),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square_i <= square_of(coh_i);
+    square_q <= square_of(coh_q);
+    square_count <= coh_count;
+  end
+
+  cfw_clock_gate u_radicand_gate (
+    .clk       (clk),
+    .enable    (valid[5]),
+    .scan_en   (scan_en),
+    .gated_clk (radicand_clk)
+  );
+
+  always_ff @(posedge radicand_clk) begin
+    radicand <= {1'b0, square_i} + {1'b0, square_q};
+    radicand_count <= square_count;
+  end
+
+  // magnitude root
+  // Stage s loads at edge 8 + 2s, every second cycle, so that M is ready at edge 22 and waits there
+  // for the product at edge 26. This relies on pixels arriving at least four cycles apart.
+  logic [15:0] magnitude_root [ROOT_STAGES];
+  logic [16:0] magnitude_remainder [ROOT_STAGES];
+  logic [31:0] magnitude_rest [ROOT_STAGES];
+  logic [4:0]  magnitude_count [ROOT_STAGES];
+
+  for (genvar s = 0; s < ROOT_STAGES; s++) begin : g_magnitude_root
+    localparam int BITS = 2 * s + 2;
+
+    root_t       start;
+    logic [31:0] start_rest;
+    logic [4:0]  start_count;
+    root_t       step;
+    logic        stage_clk;
+    root_t       state;
+    logic [31:0] rest;
+    logic [4:0]  count;
+
+    if (s == 0) begin : g_first
+      assign start = '0;
+      assign start_rest = radicand;
+      assign start_count = radicand_count;
+    end else begin : g_next
+      assign start.root = magnitude_root[s-1];
+      assign start.remainder = magnitude_remainder[s-1];
+      assign start_rest = magnitude_rest[s-1];
+      assign start_count = magnitude_count[s-1];
+    end
+
+    assign step = root_bit(root_bit(start, start_rest[31:30]), start_rest[29:28]);
+
+    cfw_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (valid[7+2*s]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      state.root <= 16'(step.root[BITS-1:0]);
+      state.remainder <= 17'(step.remainder[BITS:0]);
+      rest <= {start_rest[27:0], 4'b0000};
+      count <= start_count;
+    end
+
+    assign magnitude_root[s] = state.root;
+    assign magnitude_remainder[s] = state.remainder;
+    assign magnitude_rest[s] = rest;
+    assign magnitude_count[s] = count;
+  end
+
+  // variances
+  logic        variance_square_clk;
+  logic [30:0] sum1_square;
+  logic [30:0] sum1_offset_square;
+  logic [26:0] held_sum2;
+  logic [26:0] held_sum2_offset;
+  logic        variance_clk;
+  logic [30:0] variance;
+  logic [30:0] variance_offset;
+
+  cfw_clock_gate u_variance_square_gate (
+    .clk       (clk),
+    .enable    (sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (variance_square_clk)
+  );
+
+  always_ff @(posedge variance_square_clk) begin
+    sum1_square <= square_of(sum1);
+    sum1_offset_square <= square_of(sum1_offset);
+    held_sum2 <= sum2;
+    held_sum2_offset <= sum2_offset;
+  end
+
+  cfw_clock_gate u_variance_gate (
+    .clk       (clk),
+    .enable    (valid[13]),
+    .scan_en   (scan_en),
+    .gated_clk (variance_clk)
+  );
+
+  always_ff @(posedge variance_clk) begin
+    variance <= {held_sum2, 4'b0000} - sum1_square;
+    variance_offset <= {held_sum2_offset, 4'b0000} - sum1_offset_square;
+  end
+
+  // smaller variance
+  logic        minimum_clk;
+  logic [30:0] minimum;
+
+  cfw_clock_gate u_minimum_gate (
+    .clk       (clk),
+    .enable    (valid[14]),
+    .scan_en   (scan_en),
+    .gated_clk (minimum_clk)
+  );
+
+  always_ff @(posedge minimum_clk) begin
+    if (variance_offset < variance) begin
+      minimum <= variance_offset;
+    end else begin
+      minimum <= variance;
+    end
+  end
+
+  // phase root, two bits a cycle
+  logic [15:0] phase_root [ROOT_STAGES];
+  logic [16:0] phase_remainder [ROOT_STAGES];
+  logic [31:0] phase_rest [ROOT_STAGES];
+
+  for (genvar s = 0; s < ROOT_STAGES; s++) begin : g_phase_root
+    localparam int BITS = 2 * s + 2;
+
+    root_t       start;
+    logic [31:0] start_rest;
+    root_t       step;
+    logic        stage_clk;
+    root_t       state;
+    logic [31:0] rest;
+
+    if (s == 0) begin : g_first
+      assign start = '0;
+      assign start_rest = {1'b0, minimum};
+    end else begin : g_next
+      assign start.root = phase_root[s-1];
+      assign start.remainder = phase_remainder[s-1];
+      assign start_rest = phase_rest[s-1];
+    end
+
+    assign step = root_bit(root_bit(start, start_rest[31:30]), start_rest[29:28]);
+
+    cfw_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (valid[15+s]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      state.root <= 16'(step.root[BITS-1:0]);
+      state.remainder <= 17'(step.remainder[BITS:0]);
+      rest <= {start_rest[27:0], 4'b0000};
+    end
+
+    assign phase_root[s] = state.root;
+    assign phase_remainder[s] = state.remainder;
+    assign phase_rest[s] = rest;
+  end
+
+  // PCF and SCF
+  logic        factor_clk;
+  logic [19:0] scaled_root;
+  logic [15:0] pcf;
+  logic [15:0] scf;
+
+  assign scaled_root = 20'(({16'd0, gain} * {16'd0, phase_root[ROOT_STAGES-1]}) >> 12);
+
+  cfw_clock_gate u_factor_gate (
+    .clk       (clk),
+    .enable    (valid[23]),
+    .scan_en   (scan_en),
+    .gated_clk (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    if (scaled_root < 20'd32768) begin
+      pcf <= 16'(20'd32768 - scaled_root);
+    end else begin
+      pcf <= '0;
+    end
+    scf <= SCF[16*magnitude_count[ROOT_STAGES-1] +: 16];
+  end
+
+  // weight
+  logic        weight_clk;
+  logic [15:0] weight;
+
+  cfw_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (valid[24]),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight <= 16'(({16'd0, pcf} * {16'd0, scf}) >> 15);
+  end
+
+  // output FIFO: the output register and ENTRIES entries behind it
+  logic [31:0] product;
+  logic        push;
+  logic        pop;
+  logic        bypass;
+  logic        refill;
+  logic        keep;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  stored;
+  logic [31:0] entry [ENTRIES];
+
+  assign product = {16'd0, magnitude_root[ROOT_STAGES-1]} * {16'd0, weight};
+  assign push = valid[25];
+  assign pop = pix_valid & pix_ready;
+  assign bypass = push & (!pix_valid | (pop & (stored == '0)));
+  assign refill = pop & (stored != '0);
+  assign keep = push & !bypass;
+  assign pixel_sent = pop;
+
+  // every push also writes the entry under the write pointer, which is free whenever a push can occur
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] data;
+
+    cfw_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer == 3'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= product;
+    end
+
+    assign entry[k] = data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_valid <= 1'b0;
+      pix_data <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (bypass) begin
+        pix_data <= product;
+      end else if (refill) begin
+        pix_data <= entry[read_pointer];
+      end
+      pix_valid <= bypass | refill | (pix_valid & !pop);
+      if (keep) begin
+        write_pointer <= (write_pointer == 3'(ENTRIES - 1)) ? '0 : write_pointer + 3'd1;
+      end
+      if (refill) begin
+        read_pointer <= (read_pointer == 3'(ENTRIES - 1)) ? '0 : read_pointer + 3'd1;
+      end
+      stored <= stored + {2'b00, keep} - {2'b00, refill};
+      assert (!(keep && !refill && stored == 3'(ENTRIES)));
+    end
+  end
+
+endmodule
