@@ -30,7 +30,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=window_edges", "+test=sample_rate", "+test=saturation",
+                 "+test=backpressure +seed=1", "+test=core_reset", "+test=reg_reset", "+test=reconfig",
+                 "+test=out_of_window", "+test=registers", "+test=random +seed=2", "+test=coherent"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cfw_model.py",
