@@ -63,8 +63,8 @@ hold before the edge of the firing's first sample transfer are taken for the who
    until the last of them, so a sender that keeps ``smp_valid`` high is never stalled. Beat j of channel c carries
    samples 2j and 2j+1 of that channel.
 3. Drain. ``smp_ready`` and ``idx_ready`` are low while the filter and the store finish the last channel.
-   ``idx_ready`` rises at most 20 cycles after the edge of the last sample transfer, and only once the last word of
-   channel 15 has been written into its memory.
+   ``idx_ready`` is first high at the 13th rising edge after the edge of the last sample transfer, once the last word
+   of channel 15 has been written into its memory.
 4. Imaging. ``idx_ready`` is high, except where output credit runs out, until 4 x PIXELS index beats have been
    transferred. Four consecutive beats form one pixel, beat 0 first.
 5. The firing ends in the cycle after its last pixel has entered the output FIFO, and the block returns to idle.

@@ -69,7 +69,9 @@ Q saturates because a full-scale step gives abs(Q) up to 4279. The two filter la
 Lane 0 forms even samples and lane 1 odd samples, so one beat in gives one pair of analytic samples out. Each beat
 in the delay line carries its channel number, and a tap whose beat belongs to another channel, or to no channel, is
 taken as zero. Channels therefore stream back to back, and only the end of the firing drains the line, with eight
-empty beats.
+empty beats. The last sample beat is registered at edge T, the eight empty beats follow at T+1 to T+8, the last pair
+leaves the three filter stages into the write register at T+11, and the macro writes it at T+12. ``idx_ready`` is
+high from then on, so the first index transfer can fall on edge T+13.
 
 Trace store
 -----------
