@@ -1,0 +1,99 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+
+PLATFORM := ihp-sg13g2
+DESIGN := seacoast_cfw
+WORK_HOME := build/flow
+RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+MODES := func shift
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
+
+# flow checks on one database in every mode; a second argument of 1 adds legal placement
+define flow_checks
+	$(foreach mode,$(MODES),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl \
+		RUN_LOG_NAME_STEM=checks_$(basename $(1))_$(mode) CHECK_ODB=$(1) \
+		CHECK_SDC=$(CURDIR)/constraints/$(mode).sdc CHECK_LEGAL=$(2)
+	)
+endef
+
+# placed timing in one mode
+place_report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place_$(1) \
+	CHECK_SDC=$(CURDIR)/constraints/$(1).sdc
+
+FLOORPLAN_INPUTS := $(RESULTS)/plan.mk constraints/shift.sdc \
+	flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl \
+	flow/keepout.tcl flow/pdn.tcl flow/checks.tcl
+GLOBAL_PLACE_INPUTS := flow/place_setup.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/ties.tcl
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# the test command: bench, mutants and coverage, the model, the flow through global placement and its checks
+ci:
+	scripts/ci.sh
+
+.PHONY: ci synth floorplan place-global place check-floorplan check-floorplan-selftest
+
+# synthesis, then the cell count of each unit and the floorplan figures
+synth:
+	$(ORFS) synth
+	$(MAKE) --no-print-directory $(RESULTS)/1_synth.sdc $(RESULTS)/plan.mk
+
+# The stock rules read the constraints only when Yosys runs, so a change to them alone rereads the netlist.
+$(RESULTS)/1_synth.sdc: constraints/flow.sdc constraints/func.sdc constraints/grade.tcl
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/plan.mk: $(RESULTS)/1_synth.odb flow/plan.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plan.tcl RUN_LOG_NAME_STEM=plan
+
+# The stages below run the stock steps without their own dependency checks, so that a netlist rebuilt halfway
+# can never meet a floorplan planned for the one before.
+floorplan: synth
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
+	$(ORFS) do-floorplan
+	$(call flow_checks,2_floorplan.odb,0)
+
+# global placement with the scan chains stitched
+place-global: floorplan
+	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_INPUTS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_checks,3_3_place_gp.odb,0)
+
+place: place-global
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/supplies.tcl flow/report_place.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_checks,3_place.odb,1)
+	$(call place_report,func)
+	$(call place_report,shift)
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk
+
+# The check must fail on a copy of the settings that routes signals on TopMetal2, and on a copy of the placed
+# database with one macro turned.
+check-floorplan-selftest:
+	mkdir -p $(WORK_HOME)/selftest
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal2/' flow/config.mk \
+		> $(WORK_HOME)/selftest/config.mk
+	! $(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb --floorplan $(RESULTS)/2_floorplan.odb \
+		--config $(WORK_HOME)/selftest/config.mk > $(WORK_HOME)/selftest/settings.log
+	grep -q "MAX_ROUTING_LAYER is TopMetal2" $(WORK_HOME)/selftest/settings.log
+	printf '%s\n' "read_db $(RESULTS)/3_3_place_gp.odb" \
+		"foreach inst [[ord::get_db_block] getInsts] { if {[[\$$inst getMaster] isBlock]} { \$$inst setPlacementStatus PLACED; \$$inst setOrient R0 } }" \
+		"write_db $(WORK_HOME)/selftest/turned.odb" > $(WORK_HOME)/selftest/turn.tcl
+	openroad -no_init -exit $(WORK_HOME)/selftest/turn.tcl
+	! $(CHECK_FLOORPLAN) --odb $(WORK_HOME)/selftest/turned.odb --floorplan $(RESULTS)/2_floorplan.odb \
+		--config flow/config.mk > $(WORK_HOME)/selftest/turned.log
+	grep -q "is R0 instead of MX" $(WORK_HOME)/selftest/turned.log

@@ -1,0 +1,47 @@
+# long-life grade, applied over the installed kit
+
+# derates
+# Late cell delays carry OCV and aging together (1.05 x 1.04).
+set_timing_derate -late -cell_delay 1.092
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -net_delay 0.95
+
+# transition
+set_max_transition 0.6 [current_design]
+
+# clock trunks
+# Only the flow calls this, once the clock tree exists. A trunk net drives clock buffers, inverters or clock gates and no
+# register or macro clock pin. Global routing keeps every non-leaf clock net on Metal4 and Metal5.
+proc grade_clock_trunks {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule grade_trunk] eq "NULL"} {
+    create_ndr -name grade_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+  }
+  set_routing_layers -clock Metal4-Metal5
+
+  set trunks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$loads > 0 && !$leaf} {
+      assign_ndr -ndr grade_trunk -net [$net getName]
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}

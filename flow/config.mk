@@ -1,0 +1,73 @@
+export DESIGN_NAME = seacoast_cfw
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+PLAN_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+
+# sources
+ifeq ($(origin VERILOG_FILES), undefined)
+  export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+endif
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export GRADE_TCL = $(PROJECT_DIR)/constraints/grade.tcl
+
+# kit views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+
+# run
+export NUM_CORES ?= 8
+export OR_SEED = 17
+export SKIP_REPORT_METRICS ?= 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export SYNTH_REPEATABLE_BUILD = 1
+
+# floorplan
+-include $(PLAN_DIR)/plan.mk
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/keepout.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PLAN_TCL = $(PLAN_DIR)/plan.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export TNS_END_PERCENT = 100
+# improve_placement moves cells out of the bank fences
+export ENABLE_DPO = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

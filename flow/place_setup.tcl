@@ -1,0 +1,93 @@
+source $::env(PLAN_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# bank fences
+# The falling-edge input registers and the capture registers of each macro are fenced into a strip along its pin
+# edge, a halo away, so that the half-cycle paths into the macro and the read path out of it stay short.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] + [microns $::plan(halo)]}]
+    set y1 [expr {$y0 + [microns $::plan(fence_h)]}]
+  } else {
+    set y1 [expr {[$box yMin] - [microns $::plan(halo)]}]
+    set y0 [expr {$y1 - [microns $::plan(fence_h)]}]
+  }
+  set region [odb::dbRegion_create $block bank$bank]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $block bank$bank]
+  $region addGroup $group
+
+  set prefix [string range [$inst getName] 0 [string last / [$inst getName]]]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {$cell ne $inst && [string first $prefix [$cell getName]] == 0} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  utl::info FLW 940 "bank $bank fence holds $members cells"
+}
+
+# bus pipe
+# Stage one is the register that the bus inputs drive and stage two the one that drives the bus outputs. Each is
+# placed as a block of columns in channel C, at a quarter and three quarters of the core width, in the order of
+# its pins.
+set channel_bottom [expr {$::plan(row_y1) + $::plan(macro_h) + $::plan(halo)}]
+set channel_top [expr {$::plan(row_y2) - $::plan(halo)}]
+set row_h 3.78
+set column_pitch 24.0
+
+foreach stage {one two} fraction {0.25 0.75} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match u_bus_pipe/* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set port_net [$inst findITerm [expr {$stage eq "one" ? "D" : "Q"}]]
+    set net [$port_net getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set bterm [lindex [$net getBTerms] 0]
+      lappend flops [list [lindex [$bterm getFirstPinLocation] 2] $inst]
+    }
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 941 "no stage $stage registers found in u_bus_pipe"
+  }
+  set rows [expr {int(floor(($channel_top - $channel_bottom) / $row_h))}]
+  set columns [expr {int(ceil([llength $flops] / double($rows)))}]
+  set first_row [expr {$::plan(core_y0) + $row_h * ceil(($channel_bottom - $::plan(core_y0)) / $row_h)}]
+  set left [expr {$::plan(core_x0) + 0.48 * round(($::plan(core_w) * $fraction - $columns * $column_pitch / 2) / 0.48)}]
+
+  set index 0
+  foreach entry [lsort -integer -index 0 $flops] {
+    set inst [lindex $entry 1]
+    set x [expr {$left + ($index / $rows) * $column_pitch}]
+    set y [expr {$first_row + ($index % $rows) * $row_h}]
+    set orient R0
+    foreach row [$block getRows] {
+      set origin [$row getOrigin]
+      if {[lindex $origin 1] == [microns $y]} {
+        set orient [$row getOrient]
+        break
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation [microns $x] [microns $y]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  utl::info FLW 942 "bus stage $stage: $index registers in $columns columns from x = $left"
+}

@@ -1,0 +1,15 @@
+# Port budgets count from the mean clock arrival, which exists only once the tree is built, so the constraints are
+# read again here and timing is repaired after that instead of inside the tree step.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# clock trunks at the grade's width, on Metal4 and Metal5
+source $::env(GRADE_TCL)
+set trunks [grade_clock_trunks]
+utl::info FLW 960 "[llength $trunks] clock trunk nets carry the double-width rule"
+
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement

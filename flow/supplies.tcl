@@ -1,0 +1,2 @@
+# cells that timing repair added join the supplies
+global_connect
