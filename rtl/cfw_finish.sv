@@ -227,9 +227,12 @@ module cfw_finish (
   end
 
   // phase root, two bits a cycle
+  // Each stage also adds GAIN times the two bits of the stage before, so that t needs only the last two
+  // bits at edge 24 in place of a full multiply. GAIN holds still for a whole firing.
   logic [15:0] phase_root [ROOT_STAGES];
   logic [16:0] phase_remainder [ROOT_STAGES];
   logic [31:0] phase_rest [ROOT_STAGES];
+  logic [29:0] gain_product [ROOT_STAGES];
 
   for (genvar s = 0; s < ROOT_STAGES; s++) begin : g_phase_root
     localparam int BITS = 2 * s + 2;
@@ -240,14 +243,18 @@ module cfw_finish (
     logic        stage_clk;
     root_t       state;
     logic [31:0] rest;
+    logic [29:0] start_product;
+    logic [29:0] product_so_far;
 
     if (s == 0) begin : g_first
       assign start = '0;
       assign start_rest = {1'b0, minimum};
+      assign start_product = '0;
     end else begin : g_next
       assign start.root = phase_root[s-1];
       assign start.remainder = phase_remainder[s-1];
       assign start_rest = phase_rest[s-1];
+      assign start_product = 30'({gain_product[s-1], 2'b00} + gain * phase_root[s-1][1:0]);
     end
 
     assign step = root_bit(root_bit(start, start_rest[31:30]), start_rest[29:28]);
@@ -263,11 +270,13 @@ module cfw_finish (
       state.root <= 16'(step.root[BITS-1:0]);
       state.remainder <= 17'(step.remainder[BITS:0]);
       rest <= {start_rest[27:0], 4'b0000};
+      product_so_far <= start_product;
     end
 
     assign phase_root[s] = state.root;
     assign phase_remainder[s] = state.remainder;
     assign phase_rest[s] = rest;
+    assign gain_product[s] = product_so_far;
   end
 
   // PCF and SCF
@@ -276,7 +285,7 @@ module cfw_finish (
   logic [15:0] pcf;
   logic [15:0] scf;
 
-  assign scaled_root = 20'(({16'd0, gain} * {16'd0, phase_root[ROOT_STAGES-1]}) >> 12);
+  assign scaled_root = 20'(({gain_product[ROOT_STAGES-1], 2'b00} + gain * phase_root[ROOT_STAGES-1][1:0]) >> 12);
 
   cfw_clock_gate u_factor_gate (
     .clk       (clk),
