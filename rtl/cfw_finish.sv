@@ -33,21 +33,32 @@ module cfw_finish (
     logic [16:0] remainder;
   } root_t;
 
-  // one result bit of the digit-by-digit square root of a 32-bit radicand
-  function automatic root_t root_bit(input root_t state, input logic [1:0] pair);
-    logic [18:0] widened;
-    logic [18:0] trial;
-    logic        take;
-    root_t       result;
-    widened = {state.remainder, pair};
-    trial = {1'b0, state.root, 2'b01};
-    take = widened >= trial;
-    result.root = {state.root[14:0], take};
-    if (take) begin
-      result.remainder = 17'(widened - trial);
+  // Two result bits of the digit-by-digit square root of a 32-bit radicand. With y = {remainder, four bits},
+  // the trial differences of the second bit are formed for both outcomes of the first, so that no subtraction
+  // waits for another: y - (8R + 1) if the first bit is 0, and y - (24R + 9) if it is 1.
+  function automatic root_t root_pair(input root_t state, input logic [3:0] bits);
+    logic signed [23:0] high;
+    logic signed [23:0] low;
+    logic signed [23:0] below;
+    logic signed [23:0] above;
+    logic signed [23:0] taken;
+    logic               first;
+    logic               second;
+    root_t              result;
+    high = 24'({state.remainder, bits[3:2]}) - 24'({state.root, 2'b01});
+    low = 24'({state.remainder, bits}) - 24'({state.root, 3'b001});
+    below = 24'({state.remainder, bits}) - 24'({state.root, 4'b0100});
+    above = below - 24'({state.root, 3'b101});
+    first = high >= 0;
+    if (first) begin
+      second = above >= 0;
+      taken = second ? above : below;
     end else begin
-      result.remainder = 17'(widened);
+      second = low >= 0;
+      taken = second ? low : 24'({state.remainder, bits});
     end
+    result.root = {state.root[13:0], first, second};
+    result.remainder = 17'(taken);
     return result;
   endfunction
 
@@ -69,6 +80,7 @@ module cfw_finish (
 
   // valid[e] is high in the cycle after edge e of a pixel
   logic [26:5] valid;
+  logic [17:0] gain_times [4];
 
   // The phase sums of a pixel follow its coherent sums by exactly eight cycles, and the magnitude
   // stages below need pixels at least four cycles apart.
@@ -79,6 +91,7 @@ module cfw_finish (
       valid <= {valid[25:13], sum_valid, valid[11:5], coh_valid};
       assert (sum_valid == valid[12]);
       assert (!(coh_valid && (valid[5] || valid[6] || valid[7])));
+      assert (!(|valid[23:15]) || gain_times[1] == {2'b00, gain});
     end
   end
 
@@ -149,7 +162,7 @@ module cfw_finish (
       assign start_count = magnitude_count[s-1];
     end
 
-    assign step = root_bit(root_bit(start, start_rest[31:30]), start_rest[29:28]);
+    assign step = root_pair(start, start_rest[31:28]);
 
     cfw_clock_gate u_gate (
       .clk       (clk),
@@ -226,9 +239,19 @@ module cfw_finish (
     end
   end
 
+  // GAIN times 0 to 3, kept beside the roots
+  // GAIN changes only at the first sample transfer of a firing, long before its first pixel reaches the roots,
+  // so this copy a cycle behind it is always current when it is used.
+  always_ff @(posedge clk) begin
+    gain_times[0] <= '0;
+    gain_times[1] <= {2'b00, gain};
+    gain_times[2] <= {1'b0, gain, 1'b0};
+    gain_times[3] <= {2'b00, gain} + {1'b0, gain, 1'b0};
+  end
+
   // phase root, two bits a cycle
   // Each stage also adds GAIN times the two bits of the stage before, so that t needs only the last two
-  // bits at edge 24 in place of a full multiply. GAIN holds still for a whole firing.
+  // bits at edge 24 in place of a full multiply.
   logic [15:0] phase_root [ROOT_STAGES];
   logic [16:0] phase_remainder [ROOT_STAGES];
   logic [31:0] phase_rest [ROOT_STAGES];
@@ -254,10 +277,10 @@ module cfw_finish (
       assign start.root = phase_root[s-1];
       assign start.remainder = phase_remainder[s-1];
       assign start_rest = phase_rest[s-1];
-      assign start_product = 30'({gain_product[s-1], 2'b00} + gain * phase_root[s-1][1:0]);
+      assign start_product = 30'({gain_product[s-1], 2'b00} + 32'(gain_times[phase_root[s-1][1:0]]));
     end
 
-    assign step = root_bit(root_bit(start, start_rest[31:30]), start_rest[29:28]);
+    assign step = root_pair(start, start_rest[31:28]);
 
     cfw_clock_gate u_gate (
       .clk       (clk),
@@ -285,7 +308,7 @@ module cfw_finish (
   logic [15:0] pcf;
   logic [15:0] scf;
 
-  assign scaled_root = 20'(({gain_product[ROOT_STAGES-1], 2'b00} + gain * phase_root[ROOT_STAGES-1][1:0]) >> 12);
+  assign scaled_root = 20'(({gain_product[ROOT_STAGES-1], 2'b00} + 32'(gain_times[phase_root[ROOT_STAGES-1][1:0]])) >> 12);
 
   cfw_clock_gate u_factor_gate (
     .clk       (clk),

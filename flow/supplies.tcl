@@ -1,2 +1,0 @@
-# cells that timing repair added join the supplies
-global_connect
