@@ -138,7 +138,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Each reset is
-held low for at least 4 ``reg_clk`` cycles. In ``test_mode`` the synchronizers are bypassed.
+held low for at least 4 ``reg_clk`` cycles, and both clocks keep running while either reset is low. In ``test_mode``
+the synchronizers are bypassed.
 
 Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 

@@ -90,7 +90,7 @@ Word bits   Contents
 
 Index i of channel c reads macro c mod 8 at address {c[3], i[7:1]}, and i[0] selects the high (1) or low (0) half of
 the word. Beat b of a pixel holds channels 4b to 4b+3, so lane l reads macro l for even beats and macro l+4 for odd
-beats, and the four reads of a beat go to four different macros. An index of WINDOW or more gives I = Q = 0.
+beats, and the four reads of a beat go to four different macros. An index of WINDOW or more gives I = Q = 0, and its macro is still read, with the word discarded.
 
 Every macro input is launched from a register on the falling edge of ``clk_core`` beside the macro's pins. The macro
 samples it on the next rising edge, so the logic before these registers and the hold after them each have half a
@@ -192,29 +192,31 @@ Units
 Each unit is a module in a file of its own name under ``rtl/``.
 
 ========================== ================================================================== =========
-Unit                       Job                                                                Planned
+Unit                       Job                                                                Cells
 ========================== ================================================================== =========
-``seacoast_cfw``           top: unit instances and port wiring                                0
-``cfw_acq``                sample ingress, channel and pair counters, phase sequencer,        400
+``seacoast_cfw``           top: unit instances and port wiring                                9
+``cfw_acq``                sample ingress, channel and pair counters, phase sequencer,        460
                            firing parameters
-``cfw_hilbert``            shared delay line, two FIR lanes, saturation, write word           6,500
-``cfw_store``              write and read routing, eight ``cfw_sram``, lane registers         2,500
+``cfw_hilbert``            shared delay line, two FIR lanes, saturation, write word           7,396
+``cfw_store``              write and read routing, eight ``cfw_sram``, lane registers         4,232
 ``cfw_sram``               macro, falling-edge input registers, capture register
-``cfw_index``              index ingress, beat and pixel counters, read addresses,            500
+``cfw_index``              index ingress, beat and pixel counters, read addresses,            347
                            out-of-window detection, output credit
-``cfw_cordic``             one vectoring lane, four instances                                 4 x 2,600
-``cfw_reduce``             eight squarers, coherent sums, sign count, phase accumulators      3,500
-``cfw_finish``             variances, minimum, roots, PCF, SCF, weighting, output FIFO        6,500
-``cfw_regs``               register file and access engine on ``clk_core``                    700
-``cfw_cfg_port``           ``reg_clk`` front end and handshake crossing
-``cfw_bus_pipe``           two register stages of 129 bits, no reset                          300
+``cfw_cordic``             one vectoring lane, four instances                                 4 x 3,169
+``cfw_reduce``             eight squarers, coherent sums, sign count, phase accumulators      5,153
+``cfw_finish``             variances, minimum, roots, PCF, SCF, weighting, output FIFO        14,060
+``cfw_regs``               register file and access engine on ``clk_core``                    380
+``cfw_cfg_port``           ``reg_clk`` front end and handshake crossing                       358
+``cfw_bus_pipe``           two register stages of 129 bits, no reset                          516
 ``cfw_clock_gate``         sg13g2_slgcp_1, test enable from ``scan_en``
 ``cfw_sync``               two-flop synchronizer with a synchronous clear
 ``cfw_reset_sync``         reset synchronizer, bypassed in ``test_mode``
 ========================== ================================================================== =========
 
-The planned total is 31,300 cells. LANES is 4, since throughput is LANES/16 pixels a cycle and only 4 meets 33
-Mpixel/s. The first synthesis corrects this table (see "Size").
+The cell counts are those of the first synthesis (run ``synth-1`` in ``runs/``), 45,602 cells in all with 5,021
+flip-flops, against the 31,300 first planned. The reset synchronizers and ``cfw_sync`` instances add 14 cells. LANES
+is 4, since throughput is LANES/16 pixels a cycle and only 4 meets 33 Mpixel/s. The floorplan is sized from these
+counts (see "Floorplan").
 
 Clocks, resets and modes
 ------------------------
@@ -232,7 +234,10 @@ handshake synchronizer of that side. A foreign reset therefore never clears a re
 window, and a register write is carried out completely or not at all.
 
 Clock gates (``cfw_clock_gate``) are instantiated in the RTL for the acquisition and filter registers, each CORDIC
-lane, the reduction and finishing registers, and each macro's capture register. Every flip-flop is replaced by a scan
+lane, the reduction and finishing registers, and each macro's capture register. A gated clock is high only while
+``clk_core`` is high. Outside ``shift`` a CORDIC lane's clock pulses only in cycles in which a beat enters the lane or
+is in flight in it, and a macro is enabled (A_MEN) only in a cycle in which it is written by the acquisition or read
+for an index beat, so an idle block clocks no lane and enables no macro. Every flip-flop is replaced by a scan
 flip-flop. The chains are stitched by location after global placement: eight balanced chains on ``clk_core`` and one
 on ``reg_clk``, falling-edge flip-flops first, none ending on a synchronizer's first stage. In ``shift`` the clock
 gates are open and ``test_mode`` bypasses the reset synchronizers.
@@ -296,8 +301,11 @@ straps, which are the block's supply pins. Signals route on Metal1 to Metal5, an
 Size
 ----
 
-The first synthesis at full size is recorded in ``runs/`` with the cell count of each unit against the table under
-"Units".
+The first synthesis at full size gave 45,602 cells and 712,871 um2 of scanned standard-cell area, with 566,799 um2 of
+macros (run ``synth-1``). At 52% and 1.6:1 this gives a core of 1995.84 x 1247.40 um. The bands then come out at
+these densities before the clock tree: west 0.45, lane 0.45, south 0.60, north 0.05, and the store's channels 0.27,
+so the array stands 250 um from the west edge and 513 um from the east edge. Run ``synth-1`` in ``runs/`` compares
+each unit with the first plan.
 
 Known timing hazards
 --------------------
