@@ -28,21 +28,27 @@ place_report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NA
 FLOORPLAN_INPUTS := $(RESULTS)/plan.mk constraints/shift.sdc \
 	flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl \
 	flow/keepout.tcl flow/pdn.tcl flow/checks.tcl
-GLOBAL_PLACE_INPUTS := flow/place_setup.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/ties.tcl
+GLOBAL_PLACE_INPUTS := flow/bands.tcl flow/place_setup.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/ties.tcl
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 .DELETE_ON_ERROR:
 
 # the test command: bench, mutants and coverage, the model, the flow through global placement and its checks
 ci:
 	scripts/ci.sh
 
-.PHONY: ci synth floorplan place-global place check-floorplan check-floorplan-selftest
+.PHONY: ci synth floorplan place-global place cts route gds check-floorplan check-floorplan-selftest
 
 # synthesis, then the cell count of each unit and the floorplan figures
 synth:
-	$(ORFS) synth
+	$(MAKE) --no-print-directory $(RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(RESULTS)/1_synth.sdc $(RESULTS)/plan.mk
+
+# The stock rules follow the RTL but not the synthesis settings, so either one starts synthesis afresh.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) design.json flow/synth.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
 
 # The stock rules read the constraints only when Yosys runs, so a change to them alone rereads the netlist.
 $(RESULTS)/1_synth.sdc: constraints/flow.sdc constraints/func.sdc constraints/grade.tcl
@@ -72,11 +78,33 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_INPUTS)
 place: place-global
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/supplies.tcl flow/report_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/place_repair.tcl flow/report_place.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_checks,3_place.odb,1)
 	$(call place_report,func)
 	$(call place_report,shift)
+
+# clock tree, with timing repair once the port budgets can count from the tree
+cts: place
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tcl constraints/grade.tcl
+	$(ORFS) do-cts
+
+# global and detailed routing, antenna repair and fill cells
+route: cts
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl
+	$(ORFS) do-route
+
+# metal fill, final reports and the merged GDS
+gds: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) gds
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk

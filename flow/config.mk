@@ -31,12 +31,7 @@ export OR_SEED = 17
 export SKIP_REPORT_METRICS ?= 1
 
 # synthesis
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7518
-export SYNTH_REPEATABLE_BUILD = 1
+include $(FLOW_DIR)/synth.mk
 
 # floorplan
 -include $(PLAN_DIR)/plan.mk
@@ -56,11 +51,14 @@ export IO_PLACER_V = Metal2
 
 # placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_done.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# buffering moves leave chains, which flow/place_repair.tcl removes again
+export PLACE_REPAIR_SEQUENCE ?= unbuffer,sizeup,swap,buffer,clone
 export TNS_END_PERCENT = 100
 # improve_placement moves cells out of the bank fences
 export ENABLE_DPO = 0
@@ -69,5 +67,10 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+# Decap cells break the kit's Metal1 rules beside some cells, so filling uses plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -41,6 +41,48 @@ foreach inst [$block getInsts] {
   utl::info FLW 940 "bank $bank fence holds $members cells"
 }
 
+# unit bands
+# The large units are fenced into the bands that the floorplan sized for them: acquisition and filter west of the
+# array, the CORDIC lanes and the reduction east of it, the finishing unit and the register file along the south
+# edge, and the index unit north of the array. The store's routing logic, the bus stages and the top-level cells
+# stay free in the channels.
+set core_x1 [expr {$::plan(core_x0) + $::plan(core_w)}]
+set core_y1 [expr {$::plan(core_y0) + $::plan(core_h)}]
+set array_x0 [expr {$::plan(west_x) - $::plan(halo)}]
+set array_x1 [expr {$::plan(east_x) + $::plan(macro_w) + $::plan(halo)}]
+set array_y0 [expr {$::plan(row_y0) - $::plan(halo)}]
+set array_y1 [expr {$::plan(row_y3) + $::plan(macro_h) + $::plan(halo)}]
+set bands [list \
+  west [list $::plan(core_x0) $::plan(core_y0) $array_x0 $core_y1] {u_acq u_hilbert} \
+  south [list $array_x0 $::plan(core_y0) $core_x1 $array_y0] {u_finish u_regs u_cfg_port} \
+  lane [list $array_x1 $array_y0 $core_x1 $core_y1] {g_lane* u_reduce} \
+  north [list $array_x0 $array_y1 $array_x1 $core_y1] {u_index}]
+
+foreach {band box units} $bands {
+  set region [odb::dbRegion_create $block $band]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {microns $value}]
+  set group [odb::dbGroup_create $block $band]
+  $region addGroup $group
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set slash [string first / $name]
+    if {$slash < 0 || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set unit [string range $name 0 $slash-1]
+    foreach pattern $units {
+      if {[string match $pattern $unit]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::info FLW 943 "band $band holds $members cells"
+}
+
 # bus pipe
 # Stage one is the register that the bus inputs drive and stage two the one that drives the bus outputs. Each is
 # placed as a block of columns in channel C, at a quarter and three quarters of the core width, in the order of

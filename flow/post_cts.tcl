@@ -10,6 +10,9 @@ set trunks [grade_clock_trunks]
 utl::info FLW 960 "[llength $trunks] clock trunk nets carry the double-width rule"
 
 repair_timing_helper
+
+# clock and repair buffers join the supplies
+global_connect
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -19,3 +19,30 @@ report_checks -corner slow -path_delay max -group_path_count 40 -endpoint_path_c
   >> $::env(REPORTS_DIR)/placed_timing_$mode.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   >> $::env(REPORTS_DIR)/placed_timing_$mode.txt
+
+# density of each floorplan band and bank fence, from the cells that stand in it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/placed_bands.txt w]
+puts $report [format "%-8s %12s %12s %8s" band area_um2 cells_um2 density]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cells [expr {$cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set area [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
+  puts $report [format "%-8s %12.0f %12.0f %8.3f" [$region getName] $area $cells [expr {$cells / $area}]]
+}
+close $report

@@ -1,0 +1,7 @@
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export SYNTH_ARGS = -booth
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export SYNTH_REPEATABLE_BUILD = 1

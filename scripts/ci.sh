@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Every step runs even when an earlier one fails, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+jobs=${CI_JOBS:-8}
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  $((SECONDS - start)) s  (log in $out/$name.log)"
+    tail -20 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The regenerated cases must equal the committed ones.
+regenerate_cases() {
+  rm -rf "$out/cases_committed"
+  cp -r tests/cases "$out/cases_committed"
+  python3 model/make_cases.py || return 1
+  diff -r "$out/cases_committed" tests/cases
+}
+
+# signoff prints SIGNOFF PARTIAL at best when checks are left out, so each of its own lines must say PASS.
+signoff_only() {
+  signoff run signoff/seacoast_cfw.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff" \
+    || return 1
+}
+
+early() {
+  signoff run signoff/seacoast_cfw.toml --early build/flow/results/ihp-sg13g2/seacoast_cfw/base/3_3_place_gp.odb \
+    -j "$jobs" --out "$out/early" || return 1
+}
+
+step model python3 model/test_model.py
+step cases regenerate_cases
+step signoff signoff_only
+step xcheck scripts/xcheck.sh "$out/xcheck"
+step xcheck-selftest scripts/xcheck.sh --selftest "$out/xcheck_selftest"
+step flow make --no-print-directory place-global NUM_CORES="$jobs"
+step floorplan make --no-print-directory check-floorplan
+step floorplan-selftest make --no-print-directory check-floorplan-selftest
+step early early
+
+echo "$passed passed, $failed failed${failures:+ (failed:$failures)}"
+[ "$failed" -eq 0 ]
