@@ -37,7 +37,7 @@ GLOBAL_PLACE_INPUTS := flow/bands.tcl flow/place_setup.tcl flow/global_place_don
 ci:
 	scripts/ci.sh
 
-.PHONY: ci synth floorplan place-global place cts route gds check-floorplan check-floorplan-selftest
+.PHONY: ci synth floorplan place-global place cts route gds picture check-floorplan check-floorplan-selftest
 
 # synthesis, then the cell count of each unit and the floorplan figures
 synth:
@@ -105,6 +105,12 @@ gds: route
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) gds
+
+# layout picture of the placed database, cells coloured by unit
+picture:
+	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl
+	test -s $(REPORTS)/placed.png
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk

@@ -26,7 +26,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 set chained [lsort -unique $chained]
 utl::info FLW 950 "[llength $chained] chained repair buffers removed"
 if {[llength $chained]} {
-  remove_buffers {*}$chained
+  # remove_buffers strips every buffer when a name matches nothing, so each one is looked up first
+  set found [get_cells -quiet $chained]
+  if {[llength $found] != [llength $chained]} {
+    utl::error FLW 951 "found [llength $found] of the [llength $chained] chained repair buffers"
+  }
+  set before [llength [[ord::get_db_block] getInsts]]
+  remove_buffers {*}$found
+  set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
+  if {$removed != [llength $chained]} {
+    utl::error FLW 952 "removed $removed buffers instead of the [llength $chained] chained ones"
+  }
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_last_gasp -sequence unbuffer,sizeup,swap
 }

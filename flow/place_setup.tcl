@@ -43,20 +43,32 @@ foreach inst [$block getInsts] {
 
 # unit bands
 # The large units are fenced into the bands that the floorplan sized for them: acquisition and filter west of the
-# array, the CORDIC lanes and the reduction east of it, the finishing unit and the register file along the south
-# edge, and the index unit north of the array. The store's routing logic, the bus stages and the top-level cells
-# stay free in the channels.
+# array, the CORDIC lanes and the reduction east of it, and the finishing unit and the register file along the south
+# edge. The store's routing logic, the bus stages and the top-level cells stay free.
 set core_x1 [expr {$::plan(core_x0) + $::plan(core_w)}]
 set core_y1 [expr {$::plan(core_y0) + $::plan(core_h)}]
 set array_x0 [expr {$::plan(west_x) - $::plan(halo)}]
 set array_x1 [expr {$::plan(east_x) + $::plan(macro_w) + $::plan(halo)}]
 set array_y0 [expr {$::plan(row_y0) - $::plan(halo)}]
-set array_y1 [expr {$::plan(row_y3) + $::plan(macro_h) + $::plan(halo)}]
 set bands [list \
   west [list $::plan(core_x0) $::plan(core_y0) $array_x0 $core_y1] {u_acq u_hilbert} \
   south [list $array_x0 $::plan(core_y0) $core_x1 $array_y0] {u_finish u_regs u_cfg_port} \
-  lane [list $array_x1 $array_y0 $core_x1 $core_y1] {g_lane* u_reduce} \
-  north [list $array_x0 $array_y1 $array_x1 $core_y1] {u_index}]
+  lane [list $array_x1 $array_y0 $core_x1 $core_y1] {g_lane* u_reduce}]
+
+# The index unit's fence is only as wide as half density needs, centred over the index pins in the north band. A
+# fence over the whole band, at 6% density, split the unit between the band's two ends.
+set index_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_index/* [$inst getName]]} {
+    set master [$inst getMaster]
+    set index_area [expr {$index_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set north_y0 [expr {$::plan(row_y3) + $::plan(macro_h) + $::plan(halo)}]
+set index_half_w [expr {$index_area / 0.5 / ($core_y1 - $north_y0) / 2}]
+set index_middle [expr {($array_x0 + $array_x1) / 2}]
+lappend bands north [list [expr {$index_middle - $index_half_w}] $north_y0 [expr {$index_middle + $index_half_w}] \
+  $core_y1] {u_index}
 
 foreach {band box units} $bands {
   set region [odb::dbRegion_create $block $band]

@@ -45,4 +45,19 @@ foreach region [$block getRegions] {
   set area [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
   puts $report [format "%-8s %12.0f %12.0f %8.3f" [$region getName] $area $cells [expr {$cells / $area}]]
 }
+set cells 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts $report [format "standard cells %.0f um2, macros %.0f um2, utilization %.4f" $cells $macros \
+  [expr {($cells + $macros) / $core_area}]]
 close $report
