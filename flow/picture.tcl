@@ -17,6 +17,6 @@ proc draw_picture {} {
     incr group
   }
   gui::clear_selections
-  save_image -width 1600 $::env(PICTURE_PNG)
+  save_image -width 1000 $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
