@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set
-of cases was raised later from the same two documents. Every fault below was shown with a concrete case, and the
-specification was fixed before the RTL. Bench runs are the ``+test=`` runs of ``tb/cfw_tb.sv``.
+The plan of the block was reviewed against the requirements before design work, and a second set of cases was
+raised later from the same two documents. Every fault below was shown with a concrete case, and the specification was
+fixed before the RTL. Bench runs are the ``+test=`` runs of ``tb/cfw_tb.sv``.
 
 First review
 ------------
@@ -75,3 +75,8 @@ Second review
    more than the whole setup uncertainty.                    extra uncertainty in ``constraints/``
                                                              ``func.sdc``.
 == ================================================ ======== ========================================== ==========================================
+
+The sign-off crossings check, routed timing at both corners and the hold-cell count at the macro inputs (findings
+9, 11 and 13) have not run yet. Until they do, those findings rest on the bench runs and on placed timing in
+``func`` with the edge uncertainty in force (run ``place-3``). The band densities of finding 8 are those of run
+``place-3``.

@@ -38,14 +38,14 @@ Run               Purpose
 ================= ==================================================================================================
 
 Every run that emits pixels prints ``FIGURE latency_cycles``, the largest latency of a pixel that met no
-back-pressure. In run ``fn-1`` the workload gave 250 pixels per 1,000 cycles (33.25 Mpixel/s at 7.518 ns) and the
+back-pressure. In run ``fn-2`` the workload gave 250 pixels per 1,000 cycles (33.25 Mpixel/s at 7.518 ns) and the
 latency was exactly 27 cycles in every run.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage of the RTL under the bench and draws mutants of the RTL. In run
-``fn-1`` coverage was 553 of 553 lines and 148 of 148 branches, and the bench caught 28 of 30 mutants of the general
+``fn-2`` coverage was 568 of 568 lines and 152 of 152 branches, and the bench caught 28 of 30 mutants of the general
 draw and 18 of 20 of the control draw. Mutant 98 (a bit of the acquisition's drain counter stuck at 1) was set aside
 by the command's own rule. The four survivors change nothing at the ports:
 

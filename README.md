@@ -1,0 +1,80 @@
+# Seacoast-CFW
+
+Seacoast-CFW is the phase- and sign-coherence weighter of a phased-array flaw detector. For each firing it takes 16
+channels of 12-bit RF, forms analytic samples with a Hilbert filter, keeps them in eight 256 x 48 SRAM macros, and then
+weights each beamformed pixel by its phase coherence factor and its sign coherence factor. It is one flat block,
+`seacoast_cfw`, on IHP SG13G2 at 133 MHz (7.518 ns) at the long-life grade: a 4% aging derate on top of 5% OCV, a
+maximum transition of 0.6 ns, and clock trunks at double width on Metal4 and Metal5.
+
+![Placed block, cells coloured by unit](runs/place-3.png)
+
+The picture is the placed database of run `place-3`: acquisition and filter west of the macro array, the CORDIC lanes
+and the reduction east of it, the finishing unit along the south edge, the index unit north of the array, and the
+bank registers and bus stages in the channels between the macro rows.
+
+**Status: not signed off.** The design is placed and meets the placement timing bar; the clock tree, routing, GDS
+and the full sign-off run are still to come, so most sign-off checks have not run yet (see "Open items").
+
+## Targets and measured results
+
+| Target | Requirement | Measured | Commit | Run |
+|---|---|---|---|---|
+| Clock, slow corner, `func` | 7.518 ns (133 MHz); trial bar WNS no worse than -0.376 ns at placement | placed WNS -0.133 ns, TNS -0.136 ns (ideal clocks); routed timing not run | e376d4e | place-3 |
+| Shift mode, slow corner | 40 ns | placed WNS +0.452 ns | e376d4e | place-3 |
+| Hold, fast corner | no violation | placed +0.093 ns (ideal clocks) | e376d4e | place-3 |
+| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 14d970c | fn-2 |
+| Latency, last index to pixel | at most 30 cycles | 27 cycles | 14d970c | fn-2 |
+| Cells | at most 62,000 | 45,649 after synthesis | e376d4e | place-3 |
+| Utilization | 52% at 1.6:1 | 51.85% planned, 52.33% placed (core 1995.84 x 1247.40 um) | e376d4e | place-3 |
+| Band density (design review, finding 8) | at most 60% before the tree | west 45.7%, lane 46.4%, south 62.0%, index 51.8%, banks 50% | e376d4e | place-3 |
+| Maximum transition | 0.6 ns | 1 violation at placement | e376d4e | place-3 |
+| Line and branch coverage | at least 90% | 100% (568 of 568) and 100% (152 of 152) | 14d970c | fn-2 |
+| Mutants caught | at least 85%, control at least 70% | 93.3% (28 of 30), 90% (18 of 20) | 14d970c | fn-2 |
+| IR drop, DRC, LVS, antennas, routed timing | per the locked limits | not run yet | | |
+
+## Documents
+
+- [Specification](doc/plan.rst): arithmetic, pipeline and latency, units, clocks and resets, floorplan, hazards.
+- [Interface](doc/interface.rst): ports, registers, handshakes, resets and the outcome of every conflict.
+- [Design review](doc/design_review.rst): the findings on the plan, each with its fix and the test or run covering it.
+- [Verification](doc/verification.rst): model, testbench, coverage, mutants and the four-state check.
+- [Runs](runs/index.rst): every run that decided something, with its record.
+
+## Tools
+
+The project needs these tools on PATH: the `signoff` command of this machine (the project's sign-off), OpenROAD,
+Yosys with `read_slang`, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog 13 or later, KLayout and
+Python 3. The IHP SG13G2 kit must be at `$PDK_ROOT/ihp-sg13g2`. No kit file is kept in the repository.
+
+## Test command
+
+    make ci
+
+`.ci/run` checks the tools and calls it. It runs, in order: the model's self-test, the regeneration of the test
+cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its self-test, the flow
+through global placement with its checks in both modes (unconstrained endpoints, constraints that match nothing,
+illegal macros, open supplies), `scripts/check_floorplan.py` and its self-test, and `signoff run --early` on the
+placed database. It prints one line per step and a last line `N passed, N failed`.
+
+## Building
+
+    make synth        # synthesis, cell count by unit, floorplan figures
+    make place        # floorplan, power grid, scan, placement and timing repair, with checks and reports
+    make picture      # layout picture of the placed database
+    make              # clock tree, routing and the merged GDS
+
+Own checks outside CI: `python3 scripts/scan_shift.py [DATABASE]` shifts a pattern through every scan chain of a
+placed or final netlist (`--selftest` breaks chains and expects failures).
+
+Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by default).
+
+## Open items
+
+- The clock tree, routing, GDS and the full sign-off run in both modes have not been carried out on this design yet,
+  so none of the layout, timing, power, DRC or LVS checks of the sign-off command has run. Nothing is signed off.
+- The south band measured 62.0% after placement repair, over the 60% that the floorplan sized it for
+  (run `place-3`); the band was sized at 59.8% from the synthesized netlist, and repair buffers added the rest.
+- Four mutants survive (3, 6, 100 and 104); none changes the ports. The reasons are given in the
+  [verification page](doc/verification.rst); the clock-gating and macro-enable rules are not checked by any test.
+- The bench does not simulate shift mode. The scan chains are checked by `scripts/scan_shift.py` on a netlist, and
+  by structure in `scripts/check_floorplan.py`.
