@@ -66,13 +66,15 @@ set_output_delay {*}$reg_outside -max [expr {0.40 * $reg_period}] [get_ports {cf
 set_output_delay {*}$reg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # scan ports
-# Chains 0 to 7 run on clk_core and chain 8 on reg_clk. scan_in is only sampled with scan_en high, so it is static
-# here and arrives with the clock edge. scan_out carries the last register of each chain in every mode and keeps
-# its budget.
-set_input_delay {*}$core_outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Chains 0 to 7 run on clk_core and chain 8 on reg_clk. scan_in is only sampled with scan_en high, so it is held
+# still here and gets 5% of the period, since its first register takes the falling edge. scan_out carries the last
+# register of each chain in every mode and keeps its budget.
+set_input_delay {*}$core_outside -max [expr {0.05 * $core_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$reg_outside 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$reg_outside -max [expr {0.05 * $reg_period}] [get_ports {scan_in[8]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$reg_outside -max [expr {0.40 * $reg_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 

@@ -33,7 +33,8 @@ proc grade_clock_trunks {} {
       }
       incr loads
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isSequential]} {
+      # the kit marks its clock gates as sequential, but a net into one is still a trunk
+      if {[$master isBlock] || ([$master isSequential] && ![string match *lgcp* [$master getName]])} {
         set leaf 1
         break
       }

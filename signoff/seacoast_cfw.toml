@@ -16,3 +16,51 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Port budgets that the specification leaves to the implementation: the scan ports in both modes, and every other
+# port in shift, where only the chains carry data.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "idx_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "bus_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
