@@ -37,7 +37,7 @@ GLOBAL_PLACE_INPUTS := flow/bands.tcl flow/place_setup.tcl flow/global_place_don
 ci:
 	scripts/ci.sh
 
-.PHONY: ci synth floorplan place-global place cts route gds picture check-floorplan check-floorplan-selftest
+.PHONY: ci synth floorplan place-global place cts route gds picture check-flow-selftest check-floorplan check-floorplan-selftest
 
 # synthesis, then the cell count of each unit and the floorplan figures
 synth:
@@ -111,6 +111,25 @@ picture:
 	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl
 	test -s $(REPORTS)/placed.png
+
+# The flow checks must fail on constraints that name a port that does not exist, and on a database with one
+# supply pin left open.
+check-flow-selftest:
+	mkdir -p $(WORK_HOME)/selftest
+	cp constraints/func.sdc $(WORK_HOME)/selftest/bad.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(WORK_HOME)/selftest/bad.sdc
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=selftest_sdc CHECK_ODB=3_3_place_gp.odb \
+		CHECK_SDC=$(CURDIR)/$(WORK_HOME)/selftest/bad.sdc CHECK_LEGAL=0 > $(WORK_HOME)/selftest/sdc.log 2>&1
+	grep -q "FAIL bad.sdc: .*no_such_port" $(WORK_HOME)/selftest/sdc.log
+	printf '%s\n' "read_db $(RESULTS)/3_3_place_gp.odb" \
+		"[[lindex [[ord::get_db_block] getInsts] 0] findITerm VDD] disconnect" \
+		"write_db $(RESULTS)/selftest_open_supply.odb" > $(WORK_HOME)/selftest/open.tcl
+	openroad -no_init -exit $(WORK_HOME)/selftest/open.tcl
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=selftest_supply \
+		CHECK_ODB=selftest_open_supply.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_LEGAL=0 \
+		> $(WORK_HOME)/selftest/supply.log 2>&1
+	grep -q "FAIL supply pin .* is not on a POWER net" $(WORK_HOME)/selftest/supply.log
+	rm -f $(RESULTS)/selftest_open_supply.odb
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk

@@ -51,6 +51,7 @@ step signoff signoff_only
 step xcheck scripts/xcheck.sh "$out/xcheck"
 step xcheck-selftest scripts/xcheck.sh --selftest "$out/xcheck_selftest"
 step flow make --no-print-directory place-global NUM_CORES="$jobs"
+step flow-selftest make --no-print-directory check-flow-selftest
 step floorplan make --no-print-directory check-floorplan
 step floorplan-selftest make --no-print-directory check-floorplan-selftest
 step early early

@@ -53,7 +53,8 @@ Python 3. The IHP SG13G2 kit must be at `$PDK_ROOT/ihp-sg13g2`. No kit file is k
 `.ci/run` checks the tools and calls it. It runs, in order: the model's self-test, the regeneration of the test
 cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its self-test, the flow
 through global placement with its checks in both modes (unconstrained endpoints, constraints that match nothing,
-illegal macros, open supplies), `scripts/check_floorplan.py` and its self-test, and `signoff run --early` on the
+illegal macros, open supplies) and their self-test, `scripts/check_floorplan.py` and its self-test, and
+`signoff run --early` on the
 placed database. It prints one line per step and a last line `N passed, N failed`.
 
 ## Building
