@@ -54,8 +54,7 @@ Python 3. The IHP SG13G2 kit must be at `$PDK_ROOT/ihp-sg13g2`. No kit file is k
 cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its self-test, the flow
 through global placement with its checks in both modes (unconstrained endpoints, constraints that match nothing,
 illegal macros, open supplies) and their self-test, `scripts/check_floorplan.py` and its self-test, and
-`signoff run --early` on the
-placed database. It prints one line per step and a last line `N passed, N failed`.
+`signoff run --early` on the placed database. It prints one line per step and a last line `N passed, N failed`.
 
 ## Building
 
