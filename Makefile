@@ -37,7 +37,11 @@ GLOBAL_PLACE_INPUTS := flow/bands.tcl flow/place_setup.tcl flow/global_place_don
 ci:
 	scripts/ci.sh
 
-.PHONY: ci synth floorplan place-global place cts route gds picture check-flow-selftest check-floorplan check-floorplan-selftest
+# the full sign-off run and the project's own checks on the final database; hours from a clean build
+signoff: gds
+	scripts/ci.sh signoff
+
+.PHONY: ci signoff synth floorplan place-global place cts route gds picture check-flow-selftest check-floorplan check-floorplan-selftest
 
 # synthesis, then the cell count of each unit and the floorplan figures
 synth:

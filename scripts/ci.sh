@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Every step runs even when an earlier one fails, and the last line counts them.
+# Every step runs even when an earlier one fails, and the last line counts them. With the argument signoff the
+# steps are the full sign-off run and the project's own checks on the final database.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/ci
+out=build/${1:-ci}
 jobs=${CI_JOBS:-8}
 rm -rf "$out"
 mkdir -p "$out"
@@ -45,16 +46,25 @@ early() {
     -j "$jobs" --out "$out/early" || return 1
 }
 
-step model python3 model/test_model.py
-step cases regenerate_cases
-step signoff signoff_only
-step xcheck scripts/xcheck.sh "$out/xcheck"
-step xcheck-selftest scripts/xcheck.sh --selftest "$out/xcheck_selftest"
-step flow make --no-print-directory place-global NUM_CORES="$jobs"
-step flow-selftest make --no-print-directory check-flow-selftest
-step floorplan make --no-print-directory check-floorplan
-step floorplan-selftest make --no-print-directory check-floorplan-selftest
-step early early
+if [ "${1:-ci}" = "signoff" ]; then
+  final=build/flow/results/ihp-sg13g2/seacoast_cfw/base/6_final.odb
+  step signoff signoff run signoff/seacoast_cfw.toml -j "$jobs" --out "$out/signoff"
+  step scan-shift python3 scripts/scan_shift.py "$final" --out "$out/scan"
+  step clocks python3 scripts/clock_checks.py --odb "$final" --out "$out/clocks"
+  step hold-cells python3 scripts/hold_cells.py "$final"
+  step xcheck scripts/xcheck.sh "$out/xcheck"
+else
+  step model python3 model/test_model.py
+  step cases regenerate_cases
+  step signoff signoff_only
+  step xcheck scripts/xcheck.sh "$out/xcheck"
+  step xcheck-selftest scripts/xcheck.sh --selftest "$out/xcheck_selftest"
+  step flow make --no-print-directory place-global NUM_CORES="$jobs"
+  step flow-selftest make --no-print-directory check-flow-selftest
+  step floorplan make --no-print-directory check-floorplan
+  step floorplan-selftest make --no-print-directory check-floorplan-selftest
+  step early early
+fi
 
 echo "$passed passed, $failed failed${failures:+ (failed:$failures)}"
 [ "$failed" -eq 0 ]

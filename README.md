@@ -63,8 +63,12 @@ illegal macros, open supplies) and their self-test, `scripts/check_floorplan.py`
     make picture      # layout picture of the placed database
     make              # clock tree, routing and the merged GDS
 
-Own checks outside CI: `python3 scripts/scan_shift.py [DATABASE]` shifts a pattern through every scan chain of a
-placed or final netlist (`--selftest` breaks chains and expects failures).
+`make signoff` runs the full sign-off command and the project's own checks on the final database, which the
+command does not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py`
+holds the `clk_core` skew at the registers and macros to 0.6 ns and every clock trunk net to Metal4 and Metal5 at
+double width, `scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and
+`scripts/xcheck.sh` is the four-state reset check. Each has a `--selftest` that breaks its input and expects a
+failure.
 
 Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by default).
 
