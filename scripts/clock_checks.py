@@ -450,10 +450,9 @@ proc wire_shapes {net} {
         }
       } \
       $::odb::dbWireDecoder_RECT {
-        lassign [$decoder getRect] x0 y0 x1 y1
-        lassign $last x y
-        set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-        puts $out [join [list patch $name [$layer getName] {*}$box] "\t"]
+        # A patch is pin-access metal beside a via, not a wire. The Tcl wrapper cannot read its offsets, so only
+        # its layer is kept, and patches are left out of the width rule.
+        puts $out [join [list patch $name [$layer getName] {*}$last {*}$last] "\t"]
       }
   }
 }
