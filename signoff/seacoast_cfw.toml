@@ -64,3 +64,54 @@ name = "bus_*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_regs.ack_level"]
+reason = "four-phase register handshake: the request level into clk_core and the acknowledge level back into reg_clk, each through a two-flop cfw_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_cfg_port.u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset carried into reg_clk by a cfw_sync, where it only clears the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_regs.u_port_reset.stage1"]
+modes = ["func"]
+reason = "the register port reset carried into clk_core by a cfw_sync, where it only clears the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_we"]
+reason = "address, write data and write enable are held by the front end from before the request level rises until the acknowledge returns, and the core takes them only on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "read data is held by the core from before the acknowledge level rises until the request falls, and the front end takes it only on the synchronized rising acknowledge"
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the registers after synthesis and the chains are stitched after global placement"
