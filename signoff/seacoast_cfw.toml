@@ -115,3 +115,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the registers after synthesis and the chains are stitched after global placement"
+
+# Synthesis merges the registers of these arrays into wide registers named after one element, and drops the CORDIC
+# angle bits that stay constant, so the netlist's names do not follow the RTL's for them.
+[[retimed]]
+registers = ["u_hilbert.diff_even*", "u_hilbert.diff_odd*", "u_hilbert.line_data*", "u_hilbert.line_channel*",
+             "g_lane*.u_cordic.z*"]
+reason = "synthesis merges the elements of these register arrays into wide registers named after one element, and removes the constant angle bits"
