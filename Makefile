@@ -41,7 +41,7 @@ ci:
 signoff: gds
 	scripts/ci.sh signoff
 
-.PHONY: ci signoff synth floorplan place-global place cts route gds picture check-flow-selftest check-floorplan check-floorplan-selftest
+.PHONY: ci signoff synth floorplan place-global place cts route gds picture picture-routed check-flow-selftest check-floorplan check-floorplan-selftest
 
 # synthesis, then the cell count of each unit and the floorplan figures
 synth:
@@ -115,6 +115,10 @@ picture:
 	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl
 	test -s $(REPORTS)/placed.png
+
+# the final report's picture of the routed block, scaled down
+picture-routed:
+	convert $(REPORTS)/final_all.webp.png -resize 900x -colors 64 $(REPORTS)/routed.png
 
 # The flow checks must fail on constraints that name a port that does not exist, and on a database with one
 # supply pin left open.

@@ -76,7 +76,7 @@ Second review
                                                              ``func.sdc``.
 == ================================================ ======== ========================================== ==========================================
 
-The sign-off crossings check, routed timing at both corners and the hold-cell count at the macro inputs (findings
-9, 11 and 13) have not run yet. Until they do, those findings rest on the bench runs and on placed timing in
-``func`` with the edge uncertainty in force (run ``place-3``). The band densities of finding 8 are those of run
-``place-3``.
+The sign-off run of the first routed block (run ``route-2``) gives the checks of findings 9, 11 and 13: no hold cell
+stands at a macro input (595 hold cells in all), the crossings check passes, and setup and hold are timed at the slow
+and fast corners with the edge uncertainty in force, under which two half-cycle paths into falling-edge address
+registers still miss by up to 0.18 ns. The band densities of finding 8 are those of run ``place-3``.

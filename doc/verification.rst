@@ -82,13 +82,20 @@ the acquisition sequencer's state in a copy of the RTL and expects the check to 
 reset and the idle block only, and it cannot see an unknown reset net, since an RTL process with an unknown reset
 takes its functional branch.
 
+Netlists
+--------
+
+On the routed block of run ``route-2`` the sign-off command ran the bench on the synthesized and the final netlists
+from random and all-ones starts (24 of 24 items), proved the final netlist equal to the synthesized one, and compared
+it with the RTL, where 713 of 18,120 compare points rest on 20,000 random cycles because synthesis merged or removed
+the registers listed under ``[[retimed]]``. ``scripts/scan_shift.py`` shifted a random pattern through all nine
+chains of the final netlist in Icarus, with the kit's cell models and a unit delay on their flip-flops, and its
+self-test breaks two chains and mis-wires a third.
+
 Not covered
 -----------
 
-- The bench never raises ``scan_en`` or ``test_mode`` beyond the reset phases, so shift mode is not simulated at RTL.
-  The scan chains are checked by structure in ``scripts/check_floorplan.py`` after stitching; a scan shift
-  simulation of the final netlist is not written yet.
+- The bench never raises ``scan_en`` or ``test_mode`` beyond the reset phases, so shift mode is simulated only on the
+  netlist, by the scan shift script, and capture in test mode is not simulated at all.
 - The interface gives no exact time for ``cfg_ack`` after a reset is released. The bench allows 12 ``reg_clk``
   cycles.
-- Gate-level simulation, equivalence and the crossing checks of the sign-off command have not been run on a netlist
-  yet.
