@@ -3,8 +3,11 @@ Runs
 
 Each run that decided something is listed here, with its record. Timing is setup at the slow corner in ``func`` with
 the grade's derates and the clock uncertainties in force, and hold at the fast corner. Placed figures use placement
-parasitics and ideal clocks. Area is standard-cell area including scan flip-flops, taps and buffers, without the
-macros (566,799 um2). A figure left out was not measured in that run.
+parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` the sign-off
+command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict.
+``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``route-2``. Area is standard-cell
+area including scan flip-flops, taps and buffers (and, after routing, fill cells), without the macros (566,799 um2).
+A figure left out was not measured in that run.
 
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 Run        Commit     Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  Record
@@ -13,6 +16,8 @@ synth-1    5d3b4b9    synthesis                                                 
 place-1    f3eafcb    detailed placement  -0.934    -67.1     +0.092                               `place-1.rst`_
 place-2    see record detailed placement  -0.014    -0.03     +0.094                               `place-2.rst`_
 place-3    e376d4e    detailed placement  -0.133    -0.14     +0.093                     736,137     `place-3.rst`_
+route-1    12b4c9f    detailed routing    -0.642    -36.2     -0.016    0        0                 `route-1.rst`_
+route-2    0ccf676    GDS, full sign-off  -0.385    -3.05     -0.128    0        error 834,639     `route-2.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -33,3 +38,5 @@ names them.
 .. _place-1.rst: place-1.rst
 .. _place-2.rst: place-2.rst
 .. _place-3.rst: place-3.rst
+.. _route-1.rst: route-1.rst
+.. _route-2.rst: route-2.rst

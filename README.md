@@ -10,27 +10,34 @@ maximum transition of 0.6 ns, and clock trunks at double width on Metal4 and Met
 
 The picture is the placed database of run `place-3`: acquisition and filter west of the macro array, the CORDIC lanes
 and the reduction east of it, the finishing unit along the south edge, the index unit north of the array, and the
-bank registers and bus stages in the channels between the macro rows.
+bank registers and bus stages in the channels between the macro rows. The routed block of run `route-2` is in
+[runs/route-2.png](runs/route-2.png).
 
-**Status: not signed off.** The design is placed and meets the placement timing bar; the clock tree, routing, GDS
-and the full sign-off run are still to come, so most sign-off checks have not run yet (see "Open items").
+**Status: not signed off.** The block is routed to GDS by `make`, and the sign-off command has run on it in full
+(run `route-2`). Setup, hold, slew, clock slew and the own skew and trunk checks miss; every miss stands in
+`signoff/pending` with its figure, and no timing ECO has been run yet (see "Open items").
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Commit | Run |
 |---|---|---|---|---|
-| Clock, slow corner, `func` | 7.518 ns (133 MHz); trial bar WNS no worse than -0.376 ns at placement | placed WNS -0.133 ns, TNS -0.136 ns (ideal clocks); routed timing not run | e376d4e | place-3 |
-| Shift mode, slow corner | 40 ns | placed WNS +0.452 ns | e376d4e | place-3 |
-| Hold, fast corner | no violation | placed +0.093 ns (ideal clocks) | e376d4e | place-3 |
-| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 14d970c | fn-2 |
-| Latency, last index to pixel | at most 30 cycles | 27 cycles | 14d970c | fn-2 |
-| Cells | at most 62,000 | 45,649 after synthesis | e376d4e | place-3 |
+| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | routed and extracted: WNS -0.385 ns, TNS -3.05 ns, 37 endpoints (placed: WNS -0.133 ns) | 0ccf676 | route-2 (place-3) |
+| Hold, fast corner | slack not negative | routed: -0.128 ns, 12 endpoints | 0ccf676 | route-2 |
+| Shift mode | 25 MHz | setup met; the same 12 hold misses as in `func` | 0ccf676 | route-2 |
+| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 0ccf676 | route-2 |
+| Latency, last index to pixel | at most 30 cycles | 27 cycles | 0ccf676 | route-2 |
+| Cells | at most 62,000 | 41,396 in the synthesized netlist (45,649 with tie cells) | 0ccf676 | route-2 |
 | Utilization | 52% at 1.6:1 | 51.85% planned, 52.33% placed (core 1995.84 x 1247.40 um) | e376d4e | place-3 |
 | Band density (design review, finding 8) | at most 60% before the tree | west 45.7%, lane 46.4%, south 62.0%, index 51.8%, banks 50% | e376d4e | place-3 |
-| Maximum transition | 0.6 ns | 1 violation at placement | e376d4e | place-3 |
-| Line and branch coverage | at least 90% | 100% (568 of 568) and 100% (152 of 152) | 14d970c | fn-2 |
-| Mutants caught | at least 85%, control at least 70% | 93.3% (28 of 30), 90% (18 of 20) | 14d970c | fn-2 |
-| IR drop, DRC, LVS, antennas, routed timing | per the locked limits | not run yet | | |
+| Maximum transition | 0.6 ns | 234 pins over, worst 0.778 ns | 0ccf676 | route-2 |
+| Clock skew at the registers | at most 0.6 ns | 0.804 ns (rising-edge registers and macros) | 0ccf676 | route-2 |
+| Hold cells at macro inputs (finding 9) | none | none of 595 | 0ccf676 | route-2 |
+| Line and branch coverage | at least 90% | 100% and 100% | 0ccf676 | route-2 |
+| Mutants caught | at least 85%, control at least 70% | 93.3% (28 of 30), 90% (18 of 20) | 0ccf676 | route-2 |
+| IR drop | at most 3% | VDD 0.37%, VSS 0.13%, static, fed at every TopMetal1 supply pin | 0ccf676 | route-2 |
+| DRC | no violation | 2 of 3 items pass; two extra-rule decks stopped after 78 min without a result | 0ccf676 | route-2 |
+| Power | (recorded) | 65.6 mW at 7.518 ns on the workload's activity | 0ccf676 | route-2 |
+| LVS, antennas, routing, crossings, equivalence | pass | pass | 0ccf676 | route-2 |
 
 ## Documents
 
@@ -74,11 +81,17 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 
 ## Open items
 
-- The clock tree, routing, GDS and the full sign-off run in both modes have not been carried out on this design yet,
-  so none of the layout, timing, power, DRC or LVS checks of the sign-off command has run. Nothing is signed off.
+- Setup (-0.385 ns), hold (-0.128 ns), slew (234 pins) and one macro output's capacitance miss on the routed block,
+  and three scan ports have no buffer. No timing ECO on the routed database has been run yet.
+- DRC is unfinished: the kit's main decks found nothing, but two of its extra-rule decks ran for 78 minutes on one
+  core each without a result and were stopped, so the check ended in an error.
+- The `clk_core` skew is 0.804 ns at the rising-edge registers and macros against 0.6 ns, and 97 clock trunk nets
+  carry short wires on Metal2 or Metal3. The tree has not been built to the plan's spine and branches yet.
+- The RTL is not frozen. The routed paths ask for no RTL change yet: the worst setup path runs from the store's lane
+  registers to the reduction unit.
 - The south band measured 62.0% after placement repair, over the 60% that the floorplan sized it for
   (run `place-3`); the band was sized at 59.8% from the synthesized netlist, and repair buffers added the rest.
 - Four mutants survive (3, 6, 100 and 104); none changes the ports. The reasons are given in the
   [verification page](doc/verification.rst); the clock-gating and macro-enable rules are not checked by any test.
-- The bench does not simulate shift mode. The scan chains are checked by `scripts/scan_shift.py` on a netlist, and
-  by structure in `scripts/check_floorplan.py`.
+- The bench does not simulate shift mode. The scan chains are checked by `scripts/scan_shift.py` on the final netlist,
+  and by structure in `scripts/check_floorplan.py`.
