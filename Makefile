@@ -82,7 +82,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_INPUTS)
 place: place-global
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/place_repair.tcl flow/report_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/place_repair.tcl flow/buffers.tcl flow/report_place.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_checks,3_place.odb,1)
 	$(call place_report,func)
@@ -92,14 +92,14 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/pl
 cts: place
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tcl constraints/grade.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/grade.tcl
 	$(ORFS) do-cts
 
 # global and detailed routing, antenna repair and fill cells
 route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_setup.tcl
 	$(ORFS) do-route
 
 # metal fill, final reports and the merged GDS
@@ -109,6 +109,9 @@ gds: route
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) gds
+
+# timing ECO on the routed database, as a flow variant of its own
+include flow/eco.mk
 
 # layout picture of the placed database, cells coloured by unit
 picture:

@@ -242,6 +242,13 @@ flip-flop. The chains are stitched by location after global placement: eight bal
 on ``reg_clk``, falling-edge flip-flops first, none ending on a synchronizer's first stage. In ``shift`` the clock
 gates are open and ``test_mode`` bypasses the reset synchronizers.
 
+The tree builder gives each clock gate's branch and each macro its own estimate of insertion delay, and in run
+``route-2`` the gated registers came out 0.2 to 0.4 ns ahead of the ungated ones. After the tree is built, each early branch is delayed at its
+head by clock buffers: first each gate's branch to the mean latency of the ungated registers, then each leaf buffer,
+gate and macro to the latency that the latest quarter of them reach, within 0.05 ns. Only the register and macro
+clock pins of a leaf move, so falling-edge registers and lower branches keep their latency. The skew target of
+0.6 ns at the rising-edge registers and macros then keeps about 0.3 ns for routing and extraction.
+
 ``clk_core`` may have a high time of 45% to 55% of its period, which moves its falling edge by up to 0.376 ns. The
 rise-to-fall and fall-to-rise paths of ``clk_core`` carry this as extra uncertainty on top of the 0.225 ns for setup
 and 0.05 ns for hold.
@@ -306,6 +313,25 @@ macros (run ``synth-1``). At 52% and 1.6:1 this gives a core of 1995.84 x 1247.4
 these densities before the clock tree: west 0.45, lane 0.45, south 0.60, north 0.05, and the store's channels 0.27,
 so the array stands 250 um from the west edge and 513 um from the east edge. Run ``synth-1`` in ``runs/`` compares
 each unit with the first plan.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``14d970c``, the last change to ``rtl/``. The routed runs since then asked for no RTL
+change: their worst paths were mended by the clock tree and timing repair. The frozen netlist measures:
+
+=================================================== =====================
+Figure                                              Value
+=================================================== =====================
+synthesized cells (without tie cells)               41,396
+standard-cell area after scan replacement           723,958 um2
+macro area (eight macros)                           566,799 um2
+core at 52% and 1.6:1                               1995.84 x 1247.40 um
+utilization of that core                            51.85%
+=================================================== =====================
+
+The figures come from the floorplan step's report (``floorplan_plan.txt``) of run ``route-3``. A later RTL change
+needs a reason from a report, a review finding or a failing test, and goes through the same review as the plan.
 
 Known timing hazards
 --------------------

@@ -67,10 +67,12 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+# A margin of 0.05 ns left 0.128 ns of hold misses at the fast corner after extraction.
+export HOLD_SLACK_MARGIN = 0.12
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 # Decap cells break the kit's Metal1 rules beside some cells, so filling uses plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

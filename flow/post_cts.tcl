@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# branch latencies
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # clock trunks at the grade's width, on Metal4 and Metal5
 source $::env(GRADE_TCL)
 set trunks [grade_clock_trunks]

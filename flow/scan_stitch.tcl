@@ -74,6 +74,20 @@ proc port_of {port} {
   return $bterm
 }
 
+# A scan port has no logic behind it until the chains are stitched, so the port buffering of global placement
+# passed it by. Each scan port therefore gets its own buffer here.
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # registers by clock and edge
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -116,11 +130,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
   set scan_in [port_of "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $port_net
   }
+  if {[llength [$port_net getITerms]]} {
+    utl::error FLW 956 "scan_in\[$chain\] already has loads"
+  }
+  set buffer [port_buffer $scan_in "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm X] connect $previous
   set index 0
   foreach flop $flops {
     set scan_data [$flop findITerm SCD]
@@ -138,7 +159,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set scan_out [port_of "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [port_buffer $scan_out "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm X] connect $port_net
+  $scan_out connect $port_net
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set driver [driver_of $tied]
     if {[llength [$tied getITerms]] <= 1} {

@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # Every step runs even when an earlier one fails, and the last line counts them. With the argument signoff the
-# steps are the full sign-off run and the project's own checks on the final database.
+# steps are the full sign-off run and the project's own checks on the final database of the flow variant
+# SIGNOFF_VARIANT (base by default).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+variant=${SIGNOFF_VARIANT:-base}
 out=build/${1:-ci}
+if [ "${1:-ci}" = "signoff" ]; then
+  out=build/signoff-$variant
+fi
 jobs=${CI_JOBS:-8}
 rm -rf "$out"
 mkdir -p "$out"
@@ -47,8 +52,8 @@ early() {
 }
 
 if [ "${1:-ci}" = "signoff" ]; then
-  final=build/flow/results/ihp-sg13g2/seacoast_cfw/base/6_final.odb
-  step signoff signoff run signoff/seacoast_cfw.toml -j "$jobs" --out "$out/signoff"
+  final=build/flow/results/ihp-sg13g2/seacoast_cfw/$variant/6_final.odb
+  step signoff signoff run signoff/seacoast_cfw.toml -D variant="$variant" -j "$jobs" --out "$out/signoff"
   step scan-shift python3 scripts/scan_shift.py "$final" --out "$out/scan"
   step clocks python3 scripts/clock_checks.py --odb "$final" --out "$out/clocks"
   step hold-cells python3 scripts/hold_cells.py "$final"

@@ -1,0 +1,187 @@
+# The tree builder gives each clock gate's subtree and each macro an insertion delay of its own estimate, and the
+# gated registers come out 0.2 to 0.4 ns ahead of the ungated ones. Each early branch is therefore delayed at its
+# head (the gate's clock pin or the macro's clock pin) by clock buffers, one a round, until its mean latency is
+# within the tolerance of the ungated registers' mean.
+set ::balance_buffer sg13g2_buf_2
+set ::balance_tolerance 0.05
+set ::balance_rounds 6
+set ::balance_leaf_quantile 0.75
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# latency of the rising source edge at a clock pin, slow corner, late
+proc rise_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark] || $mark ne "^"} {
+      continue
+    }
+    set value [expr {[$path arrival] * 1e9}]
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# head of the branch that clocks a register: its clock gate, or free for the ungated tree; at the leaf level, the
+# buffer that drives its clock pin
+proc branch_head {iterm level} {
+  set net [$iterm getNet]
+  if {$level eq "leaf" && $net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return free
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return [$inst getName]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      return inverted
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return free
+    }
+  }
+  return free
+}
+
+proc clock_input {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst findITerm A_CLK]
+  }
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return [$inst findITerm A]
+  }
+  return [$inst findITerm CLK]
+}
+
+# clock pins of the registers and macros on a head's output net; its other loads keep their timing
+proc register_loads {inst} {
+  set master [$inst getMaster]
+  set output [$inst findITerm [expr {[string match *lgcp* [$master getName]] ? "GCLK" : "X"}]]
+  set pins {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getMaster]
+    if {[$load isBlock] || ([$load isSequential] && ![string match *lgcp* [$load getName]])} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc measure_branches {level} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set latencies {}
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set head [$inst getName]
+    } else {
+      set head [branch_head $iterm $level]
+    }
+    if {$head eq "inverted"} {
+      continue
+    }
+    set latency [rise_latency $pin]
+    if {$latency ne ""} {
+      dict lappend latencies $head $latency
+    }
+  }
+  set means {}
+  dict for {head values} $latencies {
+    dict set means $head [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Gate level: each gated branch is brought to the ungated registers' mean. Leaf level: each leaf buffer, gate and
+# macro is brought to the latency that the latest quarter of them already reach.
+proc balance_clock_branches {level} {
+  set block [ord::get_db_block]
+  set means [measure_branches $level]
+  if {$level eq "gate"} {
+    if {![dict exists $means free]} {
+      utl::error FLW 940 "no ungated register of clk_core found"
+    }
+    set target [dict get $means free]
+  } else {
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int($::balance_leaf_quantile * ([llength $sorted] - 1))}]]
+  }
+  for {set round 1} {$round <= $::balance_rounds} {incr round} {
+    if {$round > 1} {
+      set means [measure_branches $level]
+    }
+    set early {}
+    dict for {head mean} $means {
+      if {$head eq "free" || $mean >= $target - $::balance_tolerance} {
+        continue
+      }
+      lappend early $head
+    }
+    utl::info FLW 941 [format "clock balance, %s level, round %d: target %.3f ns, %d of %d branches early" $level \
+      $round $target [llength $early] [dict size $means]]
+    if {![llength $early]} {
+      break
+    }
+    foreach head $early {
+      set inst [$block findInst $head]
+      if {$level eq "gate" || [[$inst getMaster] isBlock]} {
+        set pin [clock_input $inst]
+        set loads [list [get_pins [$inst getName]/[[$pin getMTerm] getName]]]
+      } else {
+        set loads [register_loads $inst]
+      }
+      if {![llength $loads]} {
+        utl::error FLW 943 "clock branch $head has no register load to delay"
+      }
+      set cell [expr {[llength $loads] > 2 ? "sg13g2_buf_4" : $::balance_buffer}]
+      set name "clock_balance_$::balance_inserted"
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+      incr ::balance_inserted
+    }
+  }
+}
+
+set ::balance_inserted 0
+balance_clock_branches gate
+balance_clock_branches leaf
+set report [open $::env(REPORTS_DIR)/clock_balance.txt w]
+puts $report [format "%-64s %10s" branch mean_ns]
+dict for {head mean} [measure_branches gate] {
+  puts $report [format "%-64s %10.3f" $head $mean]
+}
+close $report
+utl::info FLW 942 "$::balance_inserted clock balance buffers"
