@@ -164,12 +164,21 @@ proc balance_clock_branches {level} {
       if {![llength $loads]} {
         utl::error FLW 943 "clock branch $head has no register load to delay"
       }
-      set cell [expr {[llength $loads] > 2 ? "sg13g2_buf_4" : $::balance_buffer}]
-      set name "clock_balance_$::balance_inserted"
-      lassign [$inst getLocation] x y
+      set cell [expr {[llength $loads] > 1 ? "sg13g2_buf_4" : $::balance_buffer}]
+
+      # at the centre of its loads, so that the wire to the head carries the long run
+      set x 0.0
+      set y 0.0
+      foreach load $loads {
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
       set dbu [$block getDbUnitsPerMicron]
+      set count [llength $loads]
+      set name "clock_balance_$::balance_inserted"
       insert_buffer -buffer_cell $cell -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] -buffer_name $name -net_name ${name}_net
       incr ::balance_inserted
     }
   }

@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] bands.tcl]
-source [file join [file dirname [info script]] buffers.tcl]
 
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -147,24 +146,6 @@ if {$step eq "repair"} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # chained repair buffers on failing paths
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst ne "NULL" && [string match *rebuffer* [get_full_name $inst]]} {
-        lappend candidates [sta::sta_to_db_inst $inst]
-      }
-    }
-  }
-  set removed [remove_buffer_chains [lsort -unique $candidates]]
-  utl::info FLW 973 "$removed chained repair buffers on failing paths removed"
-  if {$removed} {
-    read_corners eco_input
-    figures "chained buffers removed, extracted"
   }
 
   # slew and capacitance, with the margins of the routing step
