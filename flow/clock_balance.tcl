@@ -184,9 +184,78 @@ proc balance_clock_branches {level} {
   }
 }
 
+# useful skew
+# Setup endpoints that are short at the tree, by the margin that extraction and routing took in earlier passes,
+# get their own clock later by one buffer a round, as long as the paths that the register launches keep their
+# own margin. Hold repair follows and mends the paths into them.
+set ::skew_margin 0.25
+set ::skew_keep 0.45
+set ::skew_rounds 3
+set ::skew_step 0.12
+
+proc delay_short_captures {} {
+  set block [ord::get_db_block]
+
+  # no register may end later than the latest one does now, so that the skew stays as balanced
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest 0
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set latency [rise_latency $pin]
+    if {$latency ne "" && $latency > $latest} {
+      set latest $latency
+    }
+  }
+  for {set round 1} {$round <= $::skew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                        -slack_max $::skew_margin] {
+      lappend ends [get_full_name [[$path_end path] pin]]
+    }
+    set delayed 0
+    foreach name $ends {
+      if {![string match */D $name]} {
+        continue
+      }
+      set inst [[get_pins $name] instance]
+      set clock [get_pins -quiet [get_full_name $inst]/CLK]
+      set q [get_pins -quiet [get_full_name $inst]/Q]
+      if {$clock eq "" || $q eq ""} {
+        continue
+      }
+      set driver [driver_iterm [[sta::sta_to_db_pin $clock] getNet]]
+      if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[get_property $q slack_max] < $::skew_keep} {
+        continue
+      }
+      set latency [rise_latency $clock]
+      if {$latency eq "" || $latency + $::skew_step > $latest} {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set buffer "clock_skew_$::balance_inserted"
+      insert_buffer -buffer_cell $::balance_buffer -load_pins [list $clock] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer \
+        -net_name ${buffer}_net
+      incr ::balance_inserted
+      incr delayed
+    }
+    utl::info FLW 944 [format "useful skew round %d: %d endpoints under %.2f ns, %d clocks delayed, latest %.3f ns" \
+      $round [llength $ends] $::skew_margin $delayed $latest]
+    if {!$delayed} {
+      break
+    }
+  }
+}
+
 set ::balance_inserted 0
 balance_clock_branches gate
 balance_clock_branches leaf
+delay_short_captures
 set report [open $::env(REPORTS_DIR)/clock_balance.txt w]
 puts $report [format "%-64s %10s" branch mean_ns]
 dict for {head mean} [measure_branches gate] {

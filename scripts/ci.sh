@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every step runs even when an earlier one fails, and the last line counts them. With the argument signoff the
 # steps are the full sign-off run and the project's own checks on the final database of the flow variant
-# SIGNOFF_VARIANT (base by default).
+# SIGNOFF_VARIANT (base by default), and SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,7 +53,7 @@ early() {
 
 if [ "${1:-ci}" = "signoff" ]; then
   final=build/flow/results/ihp-sg13g2/seacoast_cfw/$variant/6_final.odb
-  step signoff signoff run signoff/seacoast_cfw.toml -D variant="$variant" -j "$jobs" --out "$out/signoff"
+  step signoff signoff run signoff/seacoast_cfw.toml -D variant="$variant" -j "$jobs" --out "$out/signoff" ${SIGNOFF_RECORD:+--record}
   step scan-shift python3 scripts/scan_shift.py "$final" --out "$out/scan"
   step clocks python3 scripts/clock_checks.py --odb "$final" --out "$out/clocks"
   step hold-cells python3 scripts/hold_cells.py "$final"
