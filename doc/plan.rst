@@ -243,11 +243,12 @@ on ``reg_clk``, falling-edge flip-flops first, none ending on a synchronizer's f
 gates are open and ``test_mode`` bypasses the reset synchronizers.
 
 The tree builder gives each clock gate's branch and each macro its own estimate of insertion delay, and in run
-``route-2`` the gated registers came out 0.2 to 0.4 ns ahead of the ungated ones. After the tree is built, each early branch is delayed at its
-head by clock buffers: first each gate's branch to the mean latency of the ungated registers, then each leaf buffer,
-gate and macro to the latency that the latest quarter of them reach, within 0.05 ns. Only the register and macro
-clock pins of a leaf move, so falling-edge registers and lower branches keep their latency. The skew target of
-0.6 ns at the rising-edge registers and macros then keeps about 0.3 ns for routing and extraction.
+``route-2`` the gated registers came out 0.2 to 0.4 ns ahead of the ungated ones. After the tree is built, each
+early branch is delayed at its head by clock buffers: first each gate's branch to the mean latency of the ungated
+registers, then each leaf buffer, gate and macro to the latency that the latest quarter of them reach, within 0.05
+ns. Only the register and macro clock pins of a leaf move, so falling-edge registers and lower branches keep their
+latency. The skew target of 0.6 ns at the rising-edge registers and macros then keeps about 0.3 ns for routing and
+extraction.
 
 ``clk_core`` may have a high time of 45% to 55% of its period, which moves its falling edge by up to 0.376 ns. The
 rise-to-fall and fall-to-rise paths of ``clk_core`` carry this as extra uncertainty on top of the 0.225 ns for setup
@@ -317,8 +318,7 @@ each unit with the first plan.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``14d970c``, the last change to ``rtl/``. The routed runs since then asked for no RTL
-change: their worst paths were mended by the clock tree and timing repair. The frozen netlist measures:
+The RTL is frozen at commit ``14d970c``, the last change to ``rtl/``. The frozen netlist measures:
 
 =================================================== =====================
 Figure                                              Value
@@ -330,8 +330,12 @@ core at 52% and 1.6:1                               1995.84 x 1247.40 um
 utilization of that core                            51.85%
 =================================================== =====================
 
-The figures come from the floorplan step's report (``floorplan_plan.txt``) of run ``route-3``. A later RTL change
-needs a reason from a report, a review finding or a failing test, and goes through the same review as the plan.
+The figures come from the floorplan step's report (``floorplan_plan.txt``) of run ``route-3``, and every later run
+builds the same netlist. A later RTL change needs a reason from a report, a review finding or a failing test, and
+goes through the same review as the plan. The routed runs name one candidate: the two 16 x 16 products at the end of
+``cfw_finish`` (the weight from PCF and SCF at edge 25, and the product of the magnitude and the weight at edge 26)
+are each about 6.3 ns of logic, and they carry the worst of the remaining setup misses. Splitting each over two
+edges would add one cycle of latency (28 of the 30 allowed).
 
 Known timing hazards
 --------------------

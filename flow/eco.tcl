@@ -192,7 +192,8 @@ if {$step eq "repair"} {
   }
   utl::info FLW 976 "[dict size $changed] new or resized cells"
 
-  # legalize them alone
+  # legalize them, first alone, then with their neighbours where they do not fit
+  # Every net is routed again below, so moving a neighbour costs no more than moving the edited cell.
   adopt_fenced_cells
   set locked {}
   foreach inst [$block getInsts] {
@@ -204,6 +205,9 @@ if {$step eq "repair"} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement}]} {
+    detailed_placement
   }
   check_placement
 

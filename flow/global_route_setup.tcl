@@ -4,11 +4,3 @@
 # which the fenced bands could not hold.
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 15
-
-# Write data and bus nets run up to 0.9 mm from one repeater to loads in several banks, and their routed wire came
-# out near 0.44 pF where the global routes promised under the margin. The repair after global routing therefore
-# also breaks every wire longer than 500 um.
-proc repair_design_helper {} {
-  log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-    -max_wire_length 500 -match_cell_footprint
-}

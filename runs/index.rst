@@ -3,11 +3,12 @@ Runs
 
 Each run that decided something is listed here, with its record. Timing is setup at the slow corner in ``func`` with
 the grade's derates and the clock uncertainties in force, and hold at the fast corner. Placed figures use placement
-parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` the sign-off
-command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict.
-``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``route-2``. Area is standard-cell
-area including scan flip-flops, taps and buffers (and, after routing, fill cells), without the macros (566,799 um2).
-A figure left out was not measured in that run.
+parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` and later the sign-off
+command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict;
+from ``route-3`` on the sign-off command's main decks found nothing, and its extra-rule decks were left out.
+``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``route-5``, whose database is the
+final one. Area is standard-cell area including scan flip-flops, taps and buffers (and, after routing, fill cells),
+without the macros (566,799 um2). A figure left out was not measured in that run.
 
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 Run        Commit     Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  Record
@@ -18,6 +19,11 @@ place-2    see record detailed placement  -0.014    -0.03     +0.094            
 place-3    e376d4e    detailed placement  -0.133    -0.14     +0.093                     736,137     `place-3.rst`_
 route-1    12b4c9f    detailed routing    -0.642    -36.2     -0.016    0        0                 `route-1.rst`_
 route-2    0ccf676    GDS, full sign-off  -0.385    -3.05     -0.128    0        error 834,639     `route-2.rst`_
+route-3    df22e5a    GDS, full sign-off  -0.311    -3.73     +0.005    0        0     855,080     `route-3.rst`_
+route-4    32850b9    GDS, full sign-off  -0.428    -4.85     +0.021    0        0     855,161     `route-4.rst`_
+eco-1      32850b9    ECO, routed again   -0.644    -12.11    +0.080             0                 `eco-1.rst`_
+route-5    3652bab    GDS, full sign-off  -0.252    -1.27     +0.025    0        0     857,997     `route-5.rst`_
+route-6    0c39052    GDS, full sign-off  -0.245    -1.58     +0.030    0        0     875,234     `route-6.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -40,3 +46,8 @@ names them.
 .. _place-3.rst: place-3.rst
 .. _route-1.rst: route-1.rst
 .. _route-2.rst: route-2.rst
+.. _route-3.rst: route-3.rst
+.. _route-4.rst: route-4.rst
+.. _route-5.rst: route-5.rst
+.. _eco-1.rst: eco-1.rst
+.. _route-6.rst: route-6.rst
