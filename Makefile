@@ -38,9 +38,12 @@ GLOBAL_PLACE_INPUTS := flow/bands.tcl flow/place_setup.tcl flow/global_place_don
 ci:
 	scripts/ci.sh
 
-# the full sign-off run and the project's own checks on the final database; hours from a clean build
-signoff: gds handoff
-	scripts/ci.sh signoff
+# the full sign-off run and the project's own checks on the final database, which is the timing ECO's on the
+# routed database of the flow; hours from a clean build
+signoff: gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(ECO_VARIANT)
+	SIGNOFF_VARIANT=$(ECO_VARIANT) scripts/ci.sh signoff
 
 .PHONY: ci signoff synth floorplan place-global place cts route gds picture picture-routed check-flow-selftest check-floorplan check-floorplan-selftest
 
@@ -83,7 +86,8 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_INPUTS)
 place: place-global
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/place_repair.tcl flow/buffers.tcl flow/report_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/place_repair.tcl flow/buffers.tcl flow/report_place.tcl \
+	flow/rc.tcl flow/layer_rc.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_checks,3_place.odb,1)
 	$(call place_report,func)

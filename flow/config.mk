@@ -25,6 +25,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 export LOAD_ADDITIONAL_FILES = 0
 
+# estimates: the platform's layer values with the fitted ones over them
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # run
 export NUM_CORES ?= 8
 export OR_SEED = 17
@@ -67,12 +70,10 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 # The builder's own tree is the default. CLOCK_TREE = designed builds the trunk and region drivers of
-# flow/clock_tree.tcl first and routes the trunk nets ahead of the rest (run tree-1).
+# flow/clock_tree.tcl first (run tree-1).
 export CLOCK_TREE ?= builder
 ifeq ($(CLOCK_TREE),designed)
   export CTS_BUF_DISTANCE = 50
-  export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
-  export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
 else
   export CTS_BUF_DISTANCE = 100
 endif
@@ -83,5 +84,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+# The clock trunk nets of either tree are routed first and alone on Metal4 and Metal5, and held while the rest route.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
 # Decap cells break the kit's Metal1 rules beside some cells, so filling uses plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

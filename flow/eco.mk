@@ -3,7 +3,10 @@
 # exist only in the variant that the input came from.
 ECO_INPUT ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base/5_route.odb
 ECO_VARIANT ?= eco
-ECO_REPAIRS ?= design sizing buffering hold
+ECO_REPAIRS ?= limits sizing hold
+# Hold repair leaves this much setup slack on the paths that it delays: in run eco-3a a delay cell on the idx_valid
+# port cost the read-enable paths of bank 3 0.061 ns at sign-off.
+ECO_HOLD_SETUP_MARGIN ?= 0.1
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -19,6 +22,7 @@ ECO_SELFTEST_VARIANT ?= eco_selftest
 # violations, leaves eco_pending and its new state behind, and the nets are routed again in a fresh session, after
 # pin access for any new cells.
 ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=$(ECO_INPUT) \
+	ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
 	$(if $(LAYER_RC),LAYER_RC=$(abspath $(LAYER_RC)))
 ECO_ROUTE_ROUNDS ?= 3
 ECO_FIRST_ITERATIONS ?= 10

@@ -3,10 +3,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] bands.tcl]
 
 read_db $::env(ECO_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[env_var_exists_and_non_empty LAYER_RC]} {
-  source $::env(LAYER_RC)
+# the flow's layer values for the estimates, and LAYER_RC over them where given
+proc load_layer_rc {} {
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_RC]} {
+    source $::env(LAYER_RC)
+  }
 }
+load_layer_rc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -583,10 +591,7 @@ if {$step eq "rc"} {
     estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/rc_unit.spef
     dict set unit_runs $layer [spef_totals $::env(RESULTS_DIR)/rc_unit_slow.spef $wanted]
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  if {[env_var_exists_and_non_empty LAYER_RC]} {
-    source $::env(LAYER_RC)
-  }
+  load_layer_rc
   set global {}
   foreach key [dict keys $wanted] {
     dict set global $key [concat [lindex [dict get $unit_runs cuts $key] 1] \
@@ -624,7 +629,7 @@ if {$step eq "rc"} {
 
   # ratios of the estimates to the extraction
   set report [open $::env(REPORTS_DIR)/rc_compare.txt w]
-  puts $report "layer RC: [expr {[env_var_exists_and_non_empty LAYER_RC] ? $::env(LAYER_RC) : {platform setRC.tcl}}]"
+  puts $report "layer RC: [expr {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE] ? $::env(LAYER_PARASITICS_FILE) : {platform setRC.tcl}}][expr {[env_var_exists_and_non_empty LAYER_RC] ? " and $::env(LAYER_RC)" : ""}]"
   puts $report [format "%-8s %-10s %-12s %6s %6s %6s" sample estimate quantity mean min max]
   dict for {sample nets} $data {
     foreach kind {global placement} offset {12 15} {
@@ -687,11 +692,156 @@ if {$step eq "rc"} {
   exit
 }
 
+# slew and capacitance limits, driver by driver
+# Design repair buffered long nets on setup paths and cost 0.42 ns (runs eco-2b, eco-3b). Here every pin over a
+# limit with the extracted parasitics is traced to the driver of its net, which is sized up one step a round; the
+# net keeps its wire and its extraction. A driver with no larger size, and a macro output, gets a buffer beside it
+# that takes over all its loads.
+proc limit_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.eE+-]+\s+-?[0-9.eE+-]+\s+(-[0-9.eE+-]+)\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    } elseif {[regexp {VIOLATED} $line]} {
+      utl::error FLW 962 "unread line in the limit report: $line"
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc find_iterm {name} {
+  set block [ord::get_db_block]
+  set cut [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set term [string range $name [expr {$cut + 1}] end]
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $term]
+    }
+  }
+  return NULL
+}
+
+# the limited pins' nets with their drivers, as {net driver} of odb objects; a port as driver is left to the report
+proc limit_drivers {pins} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach name $pins {
+    set iterm [find_iterm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      if {[$block findBTerm $name] ne "NULL"} {
+        continue
+      }
+      utl::error FLW 963 "limit report names $name, which is no pin of the block"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers [$net getName] [list $net $candidate]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return NULL
+  }
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^[string map {[ \\[ . \\.} $stem](\\d+)\$" [$other getName] -> other_size] || $other_size <= $size} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$other getName]]} {
+          set barred 1
+        }
+      }
+      if {!$barred && ($best eq "NULL" || $other_size < $best_size)} {
+        set best $other
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+proc repair_limits {} {
+  set block [ord::get_db_block]
+  set resized 0
+  set buffered 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [limit_pins]
+    utl::info FLW 964 "limit round $round: [llength $pins] pins over a slew or capacitance limit"
+    if {![llength $pins]} {
+      break
+    }
+    set changed 0
+    foreach entry [limit_drivers $pins] {
+      lassign $entry net driver
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set bigger [expr {[$master isBlock] ? "NULL" : [next_size $master]}]
+      # The database's own edits keep the parasitics read from the extraction, which the resizer's commands refuse
+      # (EST-0104).
+      if {$bigger ne "NULL" && $round < 4} {
+        $inst swapMaster $bigger
+        incr resized
+        incr changed
+      } elseif {![string match eco_limit_* [$inst getName]]} {
+        # a buffer beside the driver, which keeps the net and its loads; the driver gets a new net to the buffer
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_limit_$buffered]
+        # It joins the fence of its driver, or of its loads where a macro drives, at the point nearest the driver.
+        set box [$driver getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set group [$inst getGroup]
+        foreach load [$net getITerms] {
+          if {$group eq "NULL" && [$load isInputSignal]} {
+            set group [[$load getInst] getGroup]
+          }
+        }
+        if {$group ne "NULL"} {
+          $group addInst $buffer
+          set fence [lindex [[$group getRegion] getBoundaries] 0]
+          set master [$buffer getMaster]
+          set x [expr {min(max($x, [$fence xMin]), [$fence xMax] - [$master getWidth])}]
+          set y [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$master getHeight])}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed [odb::dbNet_create $block eco_limit_net_$buffered]
+        $driver disconnect
+        $driver connect $feed
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        incr buffered
+        incr changed
+      }
+    }
+    read_corners eco_input
+    if {!$changed} {
+      break
+    }
+  }
+  utl::info FLW 966 "limit repair: $resized drivers sized up, $buffered buffers beside drivers"
+}
+
 if {$step eq "repair"} {
-  set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "design sizing buffering hold"}]
+  set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "limits sizing hold"}]
   foreach repair $repairs {
-    if {$repair ni {design sizing buffering hold}} {
-      utl::error FLW 993 "ECO_REPAIRS names $repair, which is none of design, sizing, buffering and hold"
+    if {$repair ni {limits design sizing buffering hold}} {
+      utl::error FLW 993 "ECO_REPAIRS names $repair, which is none of limits, design, sizing, buffering and hold"
     }
   }
   set started [clock seconds]
@@ -738,9 +888,18 @@ if {$step eq "repair"} {
   # repair_timing -hold can leave a few endpoints behind (RSZ-0064), which a second pass takes up.
   if {"hold" in $repairs} {
     for {set round 1} {$round <= 2 && [slack fast min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
-      repair_timing_helper -hold
+      repair_timing_helper -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
     }
     figures "hold repair, estimate on edited nets"
+  }
+
+  # The limit repair edits the database directly, after which the resizer's commands refuse the parasitics, so it
+  # comes last.
+  if {"limits" in $repairs} {
+    read_corners eco_input
+    repair_limits
+    figures "limit repair, extracted and estimated"
+    electrical "limit repair, extracted and estimated"
   }
 
   # new and resized cells

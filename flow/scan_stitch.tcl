@@ -105,9 +105,23 @@ foreach key [dict keys $groups] {
 
 set falling [split_even [serpentine [expr {[dict exists $groups "clk_core 1"] ? [dict get $groups "clk_core 1"] : {}}]] $core_chains]
 set rising [split_even [serpentine [expr {[dict exists $groups "clk_core 0"] ? [dict get $groups "clk_core 0"] : {}}]] $core_chains]
+# A falling-edge register at the head of a chain has half the shift period from its scan input, and the port takes
+# 40% of the period in shift, so each chain's falling-edge part starts at the end nearer its scan input port (run
+# release-1: scan_in[7] missed by 0.051 ns into a falling-edge register four buffers from its port).
+proc distance_to_port {flop port} {
+  lassign [$flop getLocation] x y
+  set box [[port_of $port] getBBox]
+  expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}
+}
+
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [concat [lindex $falling $chain] [lindex $rising $chain]]
+  set head [lindex $falling $chain]
+  if {[llength $head] > 1 && [distance_to_port [lindex $head end] "scan_in\[$chain\]"] <
+      [distance_to_port [lindex $head 0] "scan_in\[$chain\]"]} {
+    set head [lreverse $head]
+  }
+  lappend chains [concat $head [lindex $rising $chain]]
 }
 if {[dict exists $groups "reg_clk 1"]} {
   utl::error FLW 953 "falling-edge registers on reg_clk are not expected"
@@ -116,7 +130,7 @@ lappend chains [serpentine [dict get $groups "reg_clk 0"]]
 
 # stitching
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [format "%-6s %-9s %7s %8s  %s" chain clock length falling last]
+puts $report [format "%-6s %-9s %7s %8s %8s  %s" chain clock length falling head_um last]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
   set falls [expr {$chain < $core_chains ? [llength [lindex $falling $chain]] : 0}]
@@ -175,7 +189,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 
   set clock [expr {$chain < $core_chains ? "clk_core" : "reg_clk"}]
-  puts $report [format "%-6d %-9s %7d %8d  %s" $chain $clock [llength $flops] $falls [[lindex $flops end] getName]]
+  set head_um [expr {[distance_to_port [lindex $flops 0] "scan_in\[$chain\]"] / double($dbu)}]
+  puts $report [format "%-6d %-9s %7d %8d %8.1f  %s" $chain $clock [llength $flops] $falls $head_um \
+    [[lindex $flops end] getName]]
 }
 close $report
 utl::info FLW 954 "stitched [llength $chains] scan chains"
