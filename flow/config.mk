@@ -77,8 +77,11 @@ ifeq ($(CLOCK_TREE),designed)
 else
   export CTS_BUF_DISTANCE = 100
 endif
-# A margin of 0.05 ns left 0.128 ns of hold misses at the fast corner after extraction.
-export HOLD_SLACK_MARGIN = 0.12
+# The flow repairs hold to this margin on its estimates. With the fitted layer values, extraction read the hold slack
+# of the worst endpoints at most 0.06 ns below the global-route estimate, and 99% of them within 0.02 ns (run
+# gap-1, on the routed database of release-1); 0.02 ns more covers the step from global to detailed routes. With the
+# platform's values a margin of 0.05 ns had left 0.128 ns of hold misses, and 0.12 ns was used until then.
+export HOLD_SLACK_MARGIN = 0.08
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

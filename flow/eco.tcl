@@ -377,6 +377,62 @@ proc read_edited {file_name} {
   return $edited
 }
 
+# hold slack of each endpoint, as {pin slack}, for the count worst at the corner
+proc endpoint_slacks {corner side count} {
+  sta::redirect_string_begin
+  report_checks -corner $corner -path_delay $side -group_path_count $count -endpoint_path_count 1 -format end \
+    -digits 3
+  set text [sta::redirect_string_end]
+  set slacks {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+        dict set slacks $pin $slack
+      }
+    } elseif {[regexp {\((MET|VIOLATED)\)} $line]} {
+      utl::error FLW 967 "unread line in the endpoint report: $line"
+    }
+  }
+  if {![dict size $slacks]} {
+    utl::error FLW 968 "the endpoint report at $corner lists no endpoint"
+  }
+  return $slacks
+}
+
+# The flow's hold repair aims at HOLD_SLACK_MARGIN on the global-route estimate. The margin that sign-off needs is
+# the amount by which extraction reads an endpoint's hold slack below that estimate, on the endpoints that the
+# repair works on: the worst ones under the estimate.
+set ::hold_sample 2000
+proc hold_gap {estimated extracted} {
+  set near {}
+  set gaps {}
+  foreach {pin slack} $estimated {
+    if {[dict exists $extracted $pin]} {
+      lappend gaps [expr {$slack - [dict get $extracted $pin]}]
+      if {$slack < $::env(HOLD_SLACK_MARGIN) + 0.1} {
+        lappend near [expr {$slack - [dict get $extracted $pin]}]
+      }
+    }
+  }
+  set file [open $::env(REPORTS_DIR)/eco_hold_gap.txt w]
+  puts $file "hold slack at the fast corner, global-route estimate minus extraction, on the $::hold_sample worst\
+    endpoints of each (ns)"
+  foreach {label values} [list "endpoints in both lists" $gaps \
+      "of them under [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}] ns estimated" $near] {
+    if {![llength $values]} {
+      puts $file [format "%-40s none" $label]
+      continue
+    }
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    puts $file [format "%-40s %5d  mean %6.3f  median %6.3f  95%% %6.3f  99%% %6.3f  max %6.3f" $label $count \
+      [expr {[tcl::mathop::+ {*}$sorted] / $count}] [lindex $sorted [expr {$count / 2}]] \
+      [lindex $sorted [expr {int(0.95 * ($count - 1))}]] [lindex $sorted [expr {int(0.99 * ($count - 1))}]] \
+      [lindex $sorted end]]
+  }
+  close $file
+}
+
 # The input is extracted in a session of its own. Extraction reorders the wires in the database, and the repair
 # keeps every wire that it does not route exactly as it was read.
 if {$step eq "extract"} {
@@ -386,9 +442,11 @@ if {$step eq "extract"} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   figures "input, global-route estimate"
+  set estimated [endpoint_slacks fast min $::hold_sample]
   extract_corners eco_input
   figures "input, extracted"
   electrical "input, extracted"
+  hold_gap $estimated [endpoint_slacks fast min $::hold_sample]
   exit
 }
 

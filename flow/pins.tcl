@@ -66,13 +66,13 @@ place_group north {idx_*} $array_middle
 # From the south edge at five eighths of the width, the input of the top row's chain missed its half-period budget
 # in shift by 0.051 ns across 1.5 mm (run release-1).
 set scan_gap 40
-place_group north {scan_in\[4\] scan_in\[5\] scan_in\[6\] scan_in\[7\]} [expr {$array_middle - $scan_gap}]
-place_group south {scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\]} $array_middle
+place_group north {scan_in\\[4\\] scan_in\\[5\\] scan_in\\[6\\] scan_in\\[7\\]} [expr {$array_middle - $scan_gap}]
+place_group south {scan_in\\[0\\] scan_in\\[1\\] scan_in\\[2\\] scan_in\\[3\\]} $array_middle
 
 # south: register port west of the clock, test and core reset east of it
 place_group south {clk_core} [expr {$die_w / 2}]
 place_group south {cfg_* reg_clk rst_reg_n} [expr {$die_w / 4}]
-place_group south {rst_core_n test_mode scan_en scan_out* scan_in\[8\]} [expr {$die_w * 5 / 8}]
+place_group south {rst_core_n test_mode scan_en scan_out* scan_in\\[8\\]} [expr {$die_w * 5 / 8}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
