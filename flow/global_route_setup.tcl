@@ -4,3 +4,4 @@
 # which the fenced bands could not hold.
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 15
+source [file join [file dirname [info script]] antenna_hold.tcl]

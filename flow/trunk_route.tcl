@@ -2,6 +2,7 @@
 # the routing of every other net they are then held as special nets, since the router moves regular wires (FIXED
 # ones too) while it mends its violations. The file serves the hooks before and after detailed routing: the first
 # call routes and holds the trunks, the second gives them back as regular nets with their own wires.
+source [file join [file dirname [info script]] antenna_hold.tcl]
 set block [ord::get_db_block]
 if {[info exists ::trunk_nets]} {
   foreach name $::trunk_nets {
