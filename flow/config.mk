@@ -87,8 +87,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-# The clock trunk nets of either tree are routed first and alone on Metal4 and Metal5, and held while the rest route.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
+# The clock trunk nets of either tree are routed first and alone on Metal4 and Metal5 at the end of global routing,
+# and held while the rest route.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_hold.tcl
 # Decap cells break the kit's Metal1 rules beside some cells, so filling uses plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

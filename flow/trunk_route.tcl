@@ -1,27 +1,20 @@
-# The clock trunks are routed first and alone, so that the router keeps them to their Metal4 and Metal5 guides. For
-# the routing of every other net they are then held as special nets, since the router moves regular wires (FIXED
-# ones too) while it mends its violations. The file serves the hooks before and after detailed routing: the first
-# call routes and holds the trunks, the second gives them back as regular nets with their own wires.
+# The clock trunks are routed first and alone, at the end of the global routing step, so that the router keeps them
+# to their Metal4 and Metal5 guides. The detailed routing step then holds them while every other net routes
+# (flow/trunk_hold.tcl). The trunk pass runs in a session of its own, since the router reads the block once a session
+# and a second run in the same session worked from its first reading: with the trunks held in the session that had
+# routed them, the main pass took 13 minutes for its first tenth (run trunk-1, against 15 s).
 source [file join [file dirname [info script]] antenna_hold.tcl]
 set block [ord::get_db_block]
-if {[info exists ::trunk_nets]} {
-  foreach name $::trunk_nets {
-    set net [$block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 983 "clock trunk net $name lost its wires while it was held"
-    }
+set ::trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "grade_trunk"} {
+    lappend ::trunk_nets [$net getName]
   }
-  utl::info FLW 984 "[llength $::trunk_nets] clock trunk nets released"
-  unset ::trunk_nets
-  return
 }
-
-source $::env(GRADE_TCL)
-set ::trunk_nets [grade_clock_trunks]
+if {![llength $::trunk_nets]} {
+  utl::error FLW 985 "no net carries the trunk rule grade_trunk"
+}
 
 # every other net gives up its guides for the first pass
 set trunks {}
@@ -71,82 +64,4 @@ foreach {net guides} $::trunk_held_guides {
   }
 }
 set ::trunk_held_guides {}
-
-# special copy of each trunk wire: a rectangle for each segment, extended by half its width at both ends, and the
-# vias as they stand
-proc hold_trunk {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points {}
-  set layer NULL
-  set width 0
-  set last {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    switch $opcode \
-      $::odb::dbWireDecoder_PATH - \
-      $::odb::dbWireDecoder_JUNCTION - \
-      $::odb::dbWireDecoder_SHORT - \
-      $::odb::dbWireDecoder_VWIRE {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set last {}
-        if {$opcode != $::odb::dbWireDecoder_PATH} {
-          set last [dict get $points [$decoder getJunctionValue]]
-        }
-      } \
-      $::odb::dbWireDecoder_RULE {
-        set rule [$decoder getRule]
-        if {[$rule getLayer] eq $layer} {
-          set width [$rule getWidth]
-        }
-      } \
-      $::odb::dbWireDecoder_POINT - \
-      $::odb::dbWireDecoder_POINT_EXT {
-        if {$opcode == $::odb::dbWireDecoder_POINT} {
-          set point [$decoder getPoint]
-        } else {
-          set point [lrange [$decoder getPoint_ext] 0 1]
-        }
-        dict set points [$decoder getJunctionId] $point
-        if {[llength $last] && $last ne $point} {
-          lassign $last x0 y0
-          lassign $point x1 y1
-          set half [expr {$width / 2}]
-          odb::dbSBox_create $swire $layer [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-            [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}] NONE
-        }
-        set last $point
-      } \
-      $::odb::dbWireDecoder_VIA - \
-      $::odb::dbWireDecoder_TECH_VIA {
-        if {$opcode == $::odb::dbWireDecoder_VIA} {
-          set via [$decoder getVia]
-        } else {
-          set via [$decoder getTechVia]
-        }
-        odb::dbSBox_create $swire $via {*}$last NONE
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        dict set points [$decoder getJunctionId] $last
-      } \
-      $::odb::dbWireDecoder_RECT {
-        # a pin-access patch, whose offsets the Tcl wrapper cannot read; it stays in the regular wire
-      }
-  }
-}
-
-foreach name $::trunk_nets {
-  set net [$block findNet $name]
-  hold_trunk $net
-  $net setSpecial
-
-  # the global router's check ahead of routing stops on a special net with guides
-  $net clearGuides
-}
-utl::info FLW 982 "[llength $::trunk_nets] clock trunk nets routed and held"
+utl::info FLW 982 "[llength $::trunk_nets] clock trunk nets routed ahead of the rest"
