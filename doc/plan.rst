@@ -264,8 +264,10 @@ lane, the reduction and finishing registers, and each macro's capture register. 
 is in flight in it, and a macro is enabled (A_MEN) only in a cycle in which it is written by the acquisition or read
 for an index beat, so an idle block clocks no lane and enables no macro. Every flip-flop is replaced by a scan
 flip-flop. The chains are stitched by location after global placement: eight balanced chains on ``clk_core`` and one
-on ``reg_clk``, falling-edge flip-flops first, none ending on a synchronizer's first stage. In ``shift`` the clock
-gates are open and ``test_mode`` bypasses the reset synchronizers.
+on ``reg_clk``, falling-edge flip-flops first, none ending on a synchronizer's first stage. The falling-edge part of
+each ``clk_core`` chain holds the write registers of one bank and starts at its end nearer the chain's ``scan_in``
+pin, since that first register has half the shift period from the pin. In ``shift`` the clock gates are open and
+``test_mode`` bypasses the reset synchronizers.
 
 The tree builder gives each clock gate's branch and each macro its own estimate of insertion delay, and in run
 ``route-2`` the gated registers came out 0.2 to 0.4 ns ahead of the ungated ones. After the tree is built, each
@@ -332,9 +334,42 @@ the width and stage two at about three quarters, but west of the lane band. The 
 the middle of channels A and B over the gap between the macro columns.
 
 ``clk_core`` enters at the middle of the south edge. Its trunk climbs on Metal4 through the gap between the macro
-columns and branches on Metal5 along channel C, with Metal4 spines in the west and east bands. The power grid uses
+columns and branches on Metal5 along channel C, with Metal4 spines in the west and east bands. The scan inputs of the
+``clk_core`` chains stand over the column gap: chains 0 to 3, which start in the banks of rows 0 and 1, on the south
+edge, and chains 4 to 7, which start in rows 2 and 3, on the north edge beside the index pins. From the south edge
+the top row's chain input was 1.5 mm from its first register and missed its budget in ``shift`` (run
+``release-1``). The power grid uses
 Metal1 followpins, Metal5 horizontal straps that also cross the macros' Metal4 supply pins, and TopMetal1 vertical
 straps, which are the block's supply pins. Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Clock tree and routing
+----------------------
+
+The flow builds ``clk_core``'s tree with the tree builder (at most eight loads a buffer, buffers at least 100 um
+apart), then delays the early branches as described under "Clocks, resets and modes". The designed tree of
+``flow/clock_tree.tcl`` (a trunk and region drivers placed from the floorplan, with clock gates cloned per region) is
+an option of the flow (``CLOCK_TREE = designed``): it cut the hold cells to 41 but left 1.40 ns of skew between its
+regions (run ``tree-1``), so the tree builder's tree is the default.
+
+Clock trunk nets are the clock nets that drive a clock buffer or clock gate. The grade gives them the double-width
+rule and Metal4 and Metal5. They are routed first, alone, at the end of the global routing step, with only Metal4 and
+Metal5 for wires, so that each pin is reached by a via stack. The detailed routing step then holds them: their wires
+become fixed special wires that the router keeps as obstacles while it routes every other net and mends antennas,
+and they are given back as regular wires afterwards. The router left to itself puts short Metal2 and Metal3 wires on
+trunk nets, even with no other net in the way (run ``tree-1``).
+
+Estimates, margins and the timing ECO
+-------------------------------------
+
+Every estimate of the flow uses the platform's layer values with values fitted to the sign-off extraction over them
+(``flow/layer_rc.tcl``, run ``rc-1``), so that repair at placement and after global routing sees the loads that
+extraction finds. Hold is repaired to a margin of 0.08 ns on those estimates, the largest amount by which extraction
+read an endpoint's hold slack below the global-route estimate (0.06 ns), with 0.02 ns for the step from global to
+detailed routes (run ``gap-1``). The routed database then passes the incremental timing ECO of ``flow/eco.tcl``,
+whose result is the block that is signed off: it extracts the block as sign-off does, sizes up the drivers of nets
+over a slew or capacitance limit (a buffer beside the driver where there is no larger size, or for a macro output),
+sizes cells on setup paths, repairs hold while it keeps 0.1 ns of setup slack on the paths it delays, and routes only
+the nets that it edited, with every other wire held and checked unchanged.
 
 Size
 ----

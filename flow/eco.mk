@@ -4,9 +4,14 @@
 ECO_INPUT ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base/5_route.odb
 ECO_VARIANT ?= eco
 ECO_REPAIRS ?= limits sizing hold
-# Hold repair leaves this much setup slack on the paths that it delays: in run eco-3a a delay cell on the idx_valid
-# port cost the read-enable paths of bank 3 0.061 ns at sign-off.
+# Margins on the extracted block. Its port paths read up to 0.08 ns better in the ECO's session than at sign-off,
+# which loads one corner at a time (the port budgets count from a mean clock arrival), so sizing aims 0.1 ns over
+# zero and hold repair keeps that much setup slack on the paths that it delays (runs eco-3a, eco-4). Hold repair needs only
+# a small margin here, since the ECO's extraction is sign-off's. Slew is repaired 5% under the grade's limit.
+ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0.03
+ECO_MAX_TRANSITION ?= 0.6
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -22,7 +27,8 @@ ECO_SELFTEST_VARIANT ?= eco_selftest
 # violations, leaves eco_pending and its new state behind, and the nets are routed again in a fresh session, after
 # pin access for any new cells.
 ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=$(ECO_INPUT) \
-	ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) \
 	$(if $(LAYER_RC),LAYER_RC=$(abspath $(LAYER_RC)))
 ECO_ROUTE_ROUNDS ?= 3
 ECO_FIRST_ITERATIONS ?= 10

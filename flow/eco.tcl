@@ -715,14 +715,16 @@ proc limit_drivers {pins} {
   set block [ord::get_db_block]
   set drivers {}
   foreach name $pins {
-    set iterm [find_iterm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      if {[$block findBTerm $name] ne "NULL"} {
-        continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set iterm [find_iterm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 963 "limit report names $name, which is no pin of the block"
       }
-      utl::error FLW 963 "limit report names $name, which is no pin of the block"
+      set net [$iterm getNet]
     }
-    set net [$iterm getNet]
     if {[$net getSigType] ni {SIGNAL}} {
       continue
     }
@@ -760,10 +762,12 @@ proc next_size {master} {
   return $best
 }
 
+# Routing the edited nets again moves their loads a little, so the repair aims 5% under the slew limit of the grade.
 proc repair_limits {} {
   set block [ord::get_db_block]
   set resized 0
   set buffered 0
+  set_max_transition [expr {0.95 * $::env(ECO_MAX_TRANSITION)}] [current_design]
   for {set round 1} {$round <= 4} {incr round} {
     set pins [limit_pins]
     utl::info FLW 964 "limit round $round: [llength $pins] pins over a slew or capacitance limit"
@@ -818,6 +822,7 @@ proc repair_limits {} {
       break
     }
   }
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
   utl::info FLW 966 "limit repair: $resized drivers sized up, $buffered buffers beside drivers"
 }
 
@@ -852,10 +857,10 @@ if {$step eq "repair"} {
   if {"sizing" in $repairs} {
     for {set round 1} {$round <= 4} {incr round} {
       set start [slack slow max]
-      if {$start >= 0} {
+      if {$start >= $::env(ECO_SETUP_MARGIN)} {
         break
       }
-      repair_timing_helper -setup -sequence sizeup -skip_last_gasp
+      repair_timing_helper -setup -sequence sizeup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN)
       read_corners eco_input
       figures "setup sizing round $round, extracted"
       if {[slack slow max] < $start + 0.005} {
@@ -871,8 +876,23 @@ if {$step eq "repair"} {
   }
   # repair_timing -hold can leave a few endpoints behind (RSZ-0064), which a second pass takes up.
   if {"hold" in $repairs} {
-    for {set round 1} {$round <= 2 && [slack fast min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+    # A delay cell on a port's net delays every path from the port: in run eco-3a one on idx_valid, for a hold
+    # path into the index unit, cost the read-enable paths of bank 3 0.06 ns at sign-off. The ports' own nets are
+    # therefore held during hold repair, which then delays the short paths beyond their first cell.
+    set port_nets {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend port_nets $net
+      }
+    }
+    set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+    for {set round 1} {$round <= 2 && [slack fast min] < $::env(ECO_HOLD_MARGIN)} {incr round} {
       repair_timing_helper -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+    }
+    foreach net $port_nets {
+      $net setDoNotTouch 0
     }
     figures "hold repair, estimate on edited nets"
   }
