@@ -1,8 +1,8 @@
 # The clock trunks are routed first and alone, at the end of the global routing step, so that the router keeps them
-# to their Metal4 and Metal5 guides. The detailed routing step then holds them while every other net routes
-# (flow/trunk_hold.tcl). The trunk pass runs in a session of its own, since the router reads the block once a session
-# and a second run in the same session worked from its first reading: with the trunks held in the session that had
-# routed them, the main pass took 13 minutes for its first tenth (run trunk-1, against 15 s).
+# to their Metal4 and Metal5 guides. The detailed routing step starts from their wires and routes every net. The
+# trunk pass runs in the global routing session rather than ahead of the main pass in the detailed routing session:
+# with the trunks held in the session that had routed them, the main pass took 13 minutes for its first tenth (run
+# trunk-1, against 15 s), since the router reads the block once a session.
 source [file join [file dirname [info script]] antenna_hold.tcl]
 set block [ord::get_db_block]
 set ::trunk_nets {}
