@@ -20,7 +20,7 @@ Pins
 
 Every signal pin is a 0.30 x 0.60 um rectangle at the die edge. Pins in a group stand two tracks apart, 0.84 um on
 Metal3 and 0.96 um on Metal2, centred where their logic sits. The spans below are the pin centres along the edge in
-``release-1``. The abstract gives the exact shapes of the final run.
+``release-2``. The abstract gives the exact shapes of the final run.
 
 ===== ================================================================= ======= ======================
 Side  Ports                                                             Layer   Span (um)
@@ -29,11 +29,13 @@ West  ``smp_data``, ``smp_ready``, ``smp_valid``                        Metal3  
 West  ``bus_in_data``, ``bus_in_valid``                                 Metal3  y 672.84 to 780.36
 East  ``pix_data``, ``pix_ready``, ``pix_valid``                        Metal3  y 135.24 to 162.96
 East  ``bus_out_data``, ``bus_out_valid``                               Metal3  y 672.84 to 780.36
+North ``scan_in[7:4]``                                                  Metal2  x 838.08 to 840.96
 North ``idx_data``, ``idx_ready``, ``idx_valid``                        Metal2  x 864.00 to 895.68
+South ``scan_in[3:0]``                                                  Metal2  x 878.40 to 881.28
 South ``cfg_ack``, ``cfg_addr``, ``cfg_rdata``, ``cfg_req``,            Metal2  x 472.32 to 545.28
       ``cfg_wdata``, ``cfg_we``, ``reg_clk``, ``rst_reg_n``
 South ``clk_core``                                                      Metal2  x 1018.56
-South ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``,           Metal2  x 1263.36 to 1282.56
+South ``rst_core_n``, ``scan_en``, ``scan_in[8]``, ``scan_out``,        Metal2  x 1267.20 to 1278.72
       ``test_mode``
 ===== ================================================================= ======= ======================
 

@@ -36,7 +36,7 @@ Port                     Dir   Width Clock     Edge Meaning
 ``cfg_rdata``            out   32    reg_clk   S    read data, valid while ``cfg_ack`` is high after a read
 ``test_mode``            in    1               S    test mode, 0 in functional operation
 ``scan_en``              in    1               S    scan shift enable, 0 in functional operation
-``scan_in``              in    9               S    scan chain inputs
+``scan_in``              in    9               S, N scan chain inputs: 0 to 3 and 8 south, 4 to 7 north
 ``scan_out``             out   9               S    scan chain outputs
 ======================== ===== ===== ========= ==== ======================================================
 

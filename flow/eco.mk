@@ -3,7 +3,7 @@
 # exist only in the variant that the input came from.
 ECO_INPUT ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base/5_route.odb
 ECO_VARIANT ?= eco
-ECO_REPAIRS ?= limits sizing hold
+ECO_REPAIRS ?= limits sizing hold trunks
 # Margins on the extracted block. Its port paths read up to 0.08 ns better in the ECO's session than at sign-off,
 # which loads one corner at a time (the port budgets count from a mean clock arrival), so sizing aims 0.1 ns over
 # zero and hold repair keeps that much setup slack on the paths that it delays (runs eco-3a, eco-4). Hold repair needs only
@@ -19,7 +19,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_SELFTEST ?= build/eco_selftest
 ECO_SELFTEST_VARIANT ?= eco_selftest
 
-.PHONY: eco eco-route eco-reroute eco-check eco-selftest rc-compare
+.PHONY: eco eco-route eco-round eco-reroute eco-check eco-selftest rc-compare
 
 # extraction, repair, routing of the edited nets and the ECO's checks
 # LAYER_RC names a file of layer values for the estimates, loaded after the platform's.
@@ -33,20 +33,38 @@ ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/
 ECO_ROUTE_ROUNDS ?= 3
 ECO_FIRST_ITERATIONS ?= 10
 
+# A round that leaves setup, hold or limit misses in its own extraction (eco_open) is followed by another on its
+# result, up to ECO_ROUNDS: routing the edited nets again moves some loads (run eco-5: one pin ended 0.001 ns over
+# the slew limit).
+ECO_ROUNDS ?= 2
+
 eco-route:
+	rm -f $(ECO_RESULTS)/eco_open
+	$(MAKE) --no-print-directory eco-round
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+		test -s $(ECO_RESULTS)/eco_open || break; \
+		echo "ECO round $$round for: $$(paste -sd';' $(ECO_RESULTS)/eco_open)"; \
+		cp $(ECO_REPORTS)/eco_timing.txt $(ECO_REPORTS)/eco_timing_round$$((round - 1)).txt; \
+		cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_round_input.odb; \
+		$(MAKE) --no-print-directory eco-round ECO_INPUT=$(ECO_RESULTS)/eco_round_input.odb ECO_ROUND_TAG=_round$$round || exit 1; \
+	done
+
+eco-round:
 	test -s $(ECO_INPUT)
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_extract ECO_STEP=extract ECO_ODB=$(ECO_INPUT)
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco ECO_STEP=repair ECO_ODB=$(ECO_INPUT) ECO_REPAIRS="$(ECO_REPAIRS)"
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_extract$(ECO_ROUND_TAG) ECO_STEP=extract ECO_ODB=$(ECO_INPUT)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco$(ECO_ROUND_TAG) ECO_STEP=repair ECO_ODB=$(ECO_INPUT) ECO_REPAIRS="$(ECO_REPAIRS)"
 	$(MAKE) --no-print-directory eco-reroute
 
 # the routing rounds alone, on the repair's result
 eco-reroute:
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_route ECO_STEP=route ECO_ODB=$(ECO_RESULTS)/eco_edited.odb \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_trunk$(ECO_ROUND_TAG) ECO_STEP=route ECO_TRUNK_PASS=1 ECO_ODB=$(ECO_RESULTS)/eco_edited.odb \
+		ECO_ROUTE_ITERATIONS=$(ECO_FIRST_ITERATIONS)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_route$(ECO_ROUND_TAG) ECO_STEP=route ECO_ODB=$(ECO_RESULTS)/eco_edited.odb \
 		ECO_ROUTE_ITERATIONS=$(ECO_FIRST_ITERATIONS)
 	for round in $$(seq 2 $(ECO_ROUTE_ROUNDS)); do \
 		test -e $(ECO_RESULTS)/eco_pending || break; \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access_$$round ECO_STEP=access ECO_ODB=$(ECO_RESULTS)/eco_edited.odb && \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_route_$$round ECO_STEP=route ECO_ODB=$(ECO_RESULTS)/eco_edited.odb || exit 1; \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access$(ECO_ROUND_TAG)_$$round ECO_STEP=access ECO_ODB=$(ECO_RESULTS)/eco_edited.odb && \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_route$(ECO_ROUND_TAG)_$$round ECO_STEP=route ECO_ODB=$(ECO_RESULTS)/eco_edited.odb || exit 1; \
 	done
 	test ! -e $(ECO_RESULTS)/eco_pending
 

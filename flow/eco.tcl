@@ -171,14 +171,58 @@ proc block_digests {block} {
 # session and keeps it, so the nets must be held before its first command, and its pin access crashed there writing
 # access points back (dbITerm::setAccessPoint). Pin access therefore runs in a session of its own after each change
 # of cells, and the routing session uses the access points that it stored.
+# Trunk nets that the trunk pass routed are held like the others.
 proc hold_unedited {block edited} {
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && ![$net isSpecial] && ![dict exists $edited [$net getName]]} {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL" && ![$net isSpecial] &&
+        (![dict exists $edited $name] || [dict get $edited $name] eq "trunk")} {
       lappend nets $net
     }
   }
   return [hold_wires $nets]
+}
+
+# clock trunk nets with wires off Metal4 and Metal5 further than one gcell from their pins, as the own trunk check
+# counts them
+proc trunk_faults {block} {
+  set xs [[$block getGCellGrid] getGridX]
+  set reach [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set faults {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "grade_trunk" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[llength $shape] == 3} {
+        lassign $shape via x y
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+        set layers [list [$layer getName]]
+      }
+      if {![llength [lsearch -all -inline -not -regexp $layers {^Metal[45]$}]]} {
+        continue
+      }
+      set close 0
+      foreach pin $pins {
+        if {$x0 >= [$pin xMin] - $reach && $y0 >= [$pin yMin] - $reach && $x1 <= [$pin xMax] + $reach &&
+            $y1 <= [$pin yMax] + $reach} {
+          set close 1
+          break
+        }
+      }
+      if {!$close} {
+        lappend faults $net
+        break
+      }
+    }
+  }
+  return $faults
 }
 
 proc route_edited {edited route_args} {
@@ -829,8 +873,8 @@ proc repair_limits {} {
 if {$step eq "repair"} {
   set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "limits sizing hold"}]
   foreach repair $repairs {
-    if {$repair ni {limits design sizing buffering hold}} {
-      utl::error FLW 993 "ECO_REPAIRS names $repair, which is none of limits, design, sizing, buffering and hold"
+    if {$repair ni {limits design sizing buffering hold trunks}} {
+      utl::error FLW 993 "ECO_REPAIRS names $repair, which is none of limits, design, sizing, buffering, hold and trunks"
     }
   }
   set started [clock seconds]
@@ -940,6 +984,19 @@ if {$step eq "repair"} {
   # moved to another tile. The others keep their guides, which still cover their pins.
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   set edited [edited_nets $block $before]
+
+  # The detailed router of the flow's routing step puts Metal2 and Metal3 wires on some clock trunk nets. Those are
+  # routed again by the trunk pass of the routing rounds, with only Metal4 and Metal5 for wires and every other net
+  # held (runs trunk-1 and trunk-2: routed ahead of the rest, the trunks took other pins' access).
+  if {"trunks" in $repairs} {
+    set trunks [trunk_faults $block]
+    foreach net $trunks {
+      if {![dict exists $edited [$net getName]]} {
+        dict set edited [$net getName] trunk
+      }
+    }
+    utl::info FLW 957 "[llength $trunks] clock trunk nets with wires off Metal4 and Metal5 to be routed again"
+  }
   dict for {name reason} $edited {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -994,15 +1051,80 @@ if {$step eq "route"} {
   file delete $drc_report
   set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log] $arguments]
 
+  # The trunk pass routes the trunk nets alone, with only Metal4 and Metal5 for wires, while every net with wires is
+  # held and the other edited nets give up their guides until the next session.
+  set trunk_pass [expr {[env_var_exists_and_non_empty ECO_TRUNK_PASS] && $::env(ECO_TRUNK_PASS)}]
+  set waiting {}
+  if {$trunk_pass} {
+    set trunks [dict keys [dict filter $edited value trunk]]
+    if {![llength $trunks]} {
+      utl::info FLW 958 "no clock trunk net to route again"
+      exit
+    }
+    dict for {name reason} $edited {
+      set net [$block findNet $name]
+      if {$reason ne "trunk" && $net ne "NULL" && [$net getWire] eq "NULL"} {
+        set guides {}
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        lappend waiting [list $net NULL $guides]
+      }
+    }
+    lappend route_args -bottom_routing_layer Metal4 -top_routing_layer Metal5
+    utl::info FLW 959 "trunk pass: [llength $trunks] clock trunk nets, [llength $waiting] edited nets wait"
+    foreach name $trunks {
+      dict set edited $name routing
+    }
+  }
+
   route_edited $edited $route_args
 
-  # A held wire that blocks an edited net is let go, and its net is routed with the others in the next session.
+  if {$trunk_pass} {
+    foreach entry $waiting {
+      lassign $entry net wire guides
+      foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect rect $x1 $y1 $x2 $y2] $congested]
+        $created setIsJumper $jumper
+        $created setIsConnectedToTerm $term
+      }
+    }
+    foreach name $trunks {
+      dict set edited $name trunk
+    }
+  }
+
+  # A held wire that blocks an edited net is let go, and its net is routed with the others in the next session. A
+  # routed trunk net that is held in the later sessions is let go too, and routes there on every layer.
   set blocking {}
   foreach name [violation_nets $drc_report] {
     set net [$block findNet $name]
-    if {![dict exists $edited $name] && $net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $edited $name] || (!$trunk_pass && [dict get $edited $name] eq "trunk")} {
       lappend blocking $net
     }
+  }
+  if {$trunk_pass} {
+    foreach net $blocking {
+      dict set edited [$net getName] released
+      odb::dbWire_destroy [$net getWire]
+    }
+    set unrouted {}
+    foreach name $trunks {
+      if {[[$block findNet $name] getWire] eq "NULL"} {
+        lappend unrouted $name
+      }
+    }
+    utl::info FLW 989 "trunk pass: [llength $blocking] held nets released, [llength $unrouted] trunk nets unrouted"
+    write_edited $edited $nets_file
+    write_db $::env(RESULTS_DIR)/eco_edited.odb
+    exit
   }
   if {[llength $blocking]} {
     foreach net $blocking {
@@ -1115,11 +1237,29 @@ if {![file exists $nets_file]} {
 extract_corners eco_result
 figures [expr {$step eq "route" ? "result, extracted" : "check, extracted"}]
 electrical [expr {$step eq "route" ? "result, extracted" : "check, extracted"}]
+# Timing and limits on the extracted result: failures of the check step, and in the routing step the items left
+# open for another round of the ECO on its own result (eco_open), while sign-off judges the last one.
+set open {}
 if {[slack slow max] < 0} {
-  fail [format "setup slack %.3f ns at the slow corner" [slack slow max]]
+  lappend open [format "setup slack %.3f ns at the slow corner" [slack slow max]]
 }
 if {[slack fast min] < 0} {
-  fail [format "hold slack %.3f ns at the fast corner" [slack fast min]]
+  lappend open [format "hold slack %.3f ns at the fast corner" [slack fast min]]
+}
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  lappend open "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+if {$step eq "route"} {
+  set file [open $::env(RESULTS_DIR)/eco_open w]
+  foreach item $open {
+    puts $file $item
+    utl::info FLW 939 "open after this round: $item"
+  }
+  close $file
+} else {
+  foreach item $open {
+    fail $item
+  }
 }
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
 report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report

@@ -95,9 +95,8 @@ def read_records(path, fields):
     return records, done
 
 
-# skew
-
-SKEW_TCL = r"""
+# parasitics where the database has no extraction: global routes where it has guides, else placement
+ESTIMATE_TCL = r"""
 set block [ord::get_db_block]
 set mode placement
 foreach net [$block getNets] {
@@ -109,6 +108,12 @@ foreach net [$block getNets] {
 source $rc
 estimate_parasitics -$mode
 puts $out "parasitics\t$mode"
+"""
+
+
+# skew
+
+SKEW_TCL = ESTIMATE_TCL + r"""
 
 foreach name [list $core_clock $register_clock] {
   set clock [sta::find_clock $name]
@@ -273,18 +278,7 @@ def check_skew(database, folder):
 
 # clock paths of the worst setup paths
 
-PATHS_TCL = r"""
-set block [ord::get_db_block]
-set mode placement
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]] > 0} {
-    set mode global_routing
-    break
-  }
-}
-source $rc
-estimate_parasitics -$mode
-puts $out "parasitics\t$mode"
+PATHS_TCL = ESTIMATE_TCL + r"""
 report_checks -path_delay max -path_group $core_clock -group_path_count $count -endpoint_path_count 1 \
   -format full_clock_expanded -digits 3 > $report
 puts $out "done\t$count"
