@@ -40,7 +40,7 @@ utl::info FLW 980 "routing [llength $::trunk_nets] clock trunk nets first, [expr
 
 # Left to itself the router joins nearby pins of a trunk on Metal2 and Metal3 even with no other net in the way, so
 # the first pass has only Metal4 and Metal5 for wires and reaches the pins by via stacks. In this session the
-# routing layers of the global router did not bind it (151 trunk nets with lower wires in run release-2), so the
+# routing layers of the global router did not bind it (151 trunk nets with lower wires in run route-8), so the
 # layers are the router's own arguments.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt -verbose 1 -or_seed $::env(OR_SEED) \
   -bottom_routing_layer Metal4 -top_routing_layer Metal5
