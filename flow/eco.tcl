@@ -1074,7 +1074,7 @@ if {$step eq "route"} {
         lappend waiting [list $net NULL $guides]
       }
     }
-    lappend route_args -bottom_routing_layer Metal4 -top_routing_layer Metal5
+    set_routing_layers -signal Metal4-Metal5
     utl::info FLW 959 "trunk pass: [llength $trunks] clock trunk nets, [llength $waiting] edited nets wait"
     foreach name $trunks {
       dict set edited $name routing

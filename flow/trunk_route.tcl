@@ -39,11 +39,11 @@ foreach net [$block getNets] {
 utl::info FLW 980 "routing [llength $::trunk_nets] clock trunk nets first, [expr {[llength $::trunk_held_guides] / 2}] nets wait"
 
 # Left to itself the router joins nearby pins of a trunk on Metal2 and Metal3 even with no other net in the way, so
-# the first pass has only Metal4 and Metal5 for wires and reaches the pins by via stacks. In this session the
-# routing layers of the global router did not bind it (151 trunk nets with lower wires in run route-8), so the
-# layers are the router's own arguments.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt -verbose 1 -or_seed $::env(OR_SEED) \
-  -bottom_routing_layer Metal4 -top_routing_layer Metal5
+# the first pass has only Metal4 and Metal5 for wires and reaches the pins by via stacks. Pin access still takes
+# lower wires where a pin is crowded: 151 trunk nets had some further than a gcell from their pins (run route-8).
+set_routing_layers -signal Metal4-Metal5
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set unrouted {}
 foreach name $::trunk_nets {
