@@ -105,8 +105,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tc
 route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_setup.tcl flow/trunk_route.tcl \
-	flow/antenna_hold.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_setup.tcl flow/antenna_hold.tcl
 	$(ORFS) do-route
 
 # metal fill, final reports and the merged GDS

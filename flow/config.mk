@@ -87,11 +87,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-# The clock trunk nets of either tree are routed first and alone on Metal4 and Metal5 at the end of global routing.
-# Detailed routing then routes every net with the trunks' wires as a start: held fixed, their via stacks took the pin
-# access of neighbouring cells, and 170 shorts on Metal2 never cleared (run trunk-2).
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
-# antenna repair lets go of held nets for its own run
+# Clock trunk nets route with the rest. Routed first and held, their via stacks took the pin access of neighbouring
+# cells and 170 shorts on Metal2 never cleared (run trunk-2); routed first and not held, 112 of them came out open
+# (run route-8). The timing ECO routes the trunk nets with lower wires again on Metal4 and Metal5 alone.
+# Antenna repair lets go of held nets for its own run.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_hold.tcl
 # Decap cells break the kit's Metal1 rules beside some cells, so filling uses plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
