@@ -3,7 +3,10 @@
 # exist only in the variant that the input came from.
 ECO_INPUT ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base/5_route.odb
 ECO_VARIANT ?= eco
-ECO_REPAIRS ?= limits sizing hold trunks
+# The trunk repair (ECO_REPAIRS += trunks) routes the trunk nets with lower wires again on Metal4 and Metal5 alone;
+# it is left out, since its via stacks pushed 341 held nets out and the rounds after it did not converge (run
+# trunk-3).
+ECO_REPAIRS ?= limits sizing hold
 # Margins on the extracted block. Its port paths read up to 0.08 ns better in the ECO's session than at sign-off,
 # which loads one corner at a time (the port budgets count from a mean clock arrival), so sizing aims 0.1 ns over
 # zero and hold repair keeps that much setup slack on the paths that it delays (runs eco-3a, eco-4). Hold repair needs only
