@@ -1,5 +1,5 @@
 Clock trunks routed first with the tree builder's tree
-=====================================================
+======================================================
 
 Runs ``trunk-1`` and ``trunk-2`` route the clock trunk nets of the default tree alone on Metal4 and Metal5 ahead of
 every other net, at 4 threads, on the tree of run ``release-1`` (its ``4_cts.odb``, 1,272 trunk nets). The cause is
