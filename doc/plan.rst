@@ -352,13 +352,14 @@ an option of the flow (``CLOCK_TREE = designed``): it cut the hold cells to 41 b
 regions (run ``tree-1``), so the tree builder's tree is the default.
 
 Clock trunk nets are the clock nets that drive a clock buffer or clock gate. The grade gives them the double-width
-rule and Metal4 and Metal5, and the flow's detailed routing routes them with every other net, which leaves short
-Metal2 and Metal3 wires on some of them. The timing ECO then routes each trunk net that has a lower wire further than
-one gcell from its pins again, alone, with only Metal4 and Metal5 for wires, so that it reaches its pins by via
-stacks, while every other net is held as it was routed. A held net whose wires stop a trunk's via stack is let go and
-routed again in the ECO's next session with the trunks held. Routed first and held through the flow's detailed
-routing, the trunks' via stacks took the pin access of neighbouring cells and left 170 shorts (run ``trunk-2``), and
-routed first without being held, 112 of them came out open (run ``route-8``).
+rule and Metal4 and Metal5, and the flow's detailed routing routes them with every other net. The router still
+leaves short Metal2 and Metal3 wires on about a fifth of them, further than a gcell from their pins, so the block
+does not meet the trunk rule. Three ways of keeping the trunks on Metal4 and Metal5 were tried and none is used:
+routed first alone and held through the main routing, their via stacks took the pin access of neighbouring cells and
+left 170 shorts (run ``trunk-2``); routed first and not held, 112 of them came out open (run ``route-8``); routed
+again by the timing ECO with every other net held, the nets that their via stacks pushed out could not route
+around them (run ``trunk-3``, an option of the ECO). The designed tree of ``flow/clock_tree.tcl`` has fewer and
+longer trunk nets, but its skew is not met (run ``tree-1``).
 
 Estimates, margins and the timing ECO
 -------------------------------------
@@ -370,10 +371,9 @@ read an endpoint's hold slack below the global-route estimate (0.06 ns), with 0.
 detailed routes (run ``gap-1``). The routed database then passes the incremental timing ECO of ``flow/eco.tcl``,
 whose result is the block that is signed off: it extracts the block as sign-off does, sizes cells on setup paths to
 0.1 ns over zero, repairs hold to 0.03 ns while the ports' own nets are held, sizes up the drivers of nets over a
-slew or capacitance limit (a buffer beside the driver where there is no larger size, or for a macro output), selects
-the trunk nets to route again, and routes only the nets that it edited, with every other wire held and checked
-unchanged. Where its own extraction of the result still shows a setup, hold or limit miss, a second round runs on
-its result.
+slew or capacitance limit (a buffer beside the driver where there is no larger size, or for a macro output), and
+routes only the nets that it edited, with every other wire held and checked unchanged. Where its own extraction of
+the result still shows a setup, hold or limit miss, a second round runs on its result.
 
 Size
 ----

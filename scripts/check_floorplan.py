@@ -17,8 +17,8 @@ SCAN_CELL = "sg13g2_sdfrbp_1"
 PIN_SIDES = [
     ("west", r"smp_|bus_in_"),
     ("east", r"bus_out_|pix_"),
-    ("north", r"idx_"),
-    ("south", r"cfg_|clk_core$|reg_clk$|rst_core_n$|rst_reg_n$|test_mode$|scan_"),
+    ("north", r"idx_|scan_in\[[4-7]\]$"),
+    ("south", r"cfg_|clk_core$|reg_clk$|rst_core_n$|rst_reg_n$|test_mode$|scan_en$|scan_out|scan_in\[[0-38]\]$"),
 ]
 
 failures = []
