@@ -89,7 +89,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 # Clock trunk nets route with the rest. Routed first and held, their via stacks took the pin access of neighbouring
 # cells and 170 shorts on Metal2 never cleared (run trunk-2); routed first and not held, 112 of them came out open
-# (run route-8). The timing ECO routes the trunk nets with lower wires again on Metal4 and Metal5 alone.
+# (run route-8); routed again by the ECO with the rest held, the rounds did not converge (run trunk-3).
 # Antenna repair lets go of held nets for its own run.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_hold.tcl
 # Decap cells break the kit's Metal1 rules beside some cells, so filling uses plain fill cells.

@@ -1,8 +1,10 @@
 Limit repair and margins in the timing ECO
 ==========================================
 
-Runs ``eco-4`` and ``eco-5`` are ``make eco`` on the final database of run ``release-1`` (``ECO_INPUT`` its
-``6_final.odb``) at 3 threads, as the variants ``eco_e`` and ``eco_f``, each judged by the full sign-off command
+Runs ``eco-4`` (commit ``cf1914c``; its later routing sessions read the ECO of commit ``eeb437b``, whose wire
+holding is the same code moved to ``flow/held_wires.tcl``) and ``eco-5`` (commit ``343075f``) are ``make eco`` on
+the final database of run ``release-1`` (``ECO_INPUT`` its ``6_final.odb``) at 3 threads, as the variants ``eco_e``
+and ``eco_f``, each judged by the full sign-off command
 under a configuration that names its variant and the release run's netlist (3 jobs). Run ``gap-1`` is the ECO's
 extraction step alone on the same database (variant ``gap``, one thread). They test the repairs that ``make signoff``
 now runs on the routed block (``ECO_REPAIRS = limits sizing hold``).

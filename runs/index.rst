@@ -6,7 +6,7 @@ the grade's derates and the clock uncertainties in force, and hold at the fast c
 parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` and later the sign-off
 command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict;
 from ``route-3`` on the sign-off command's main decks found nothing, and its extra-rule decks were left out.
-``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``release-1``, whose database is
+``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``release-2``, whose database is
 the final one. Area is standard-cell area including scan flip-flops, taps and buffers (and, after routing, fill cells),
 without the macros (566,799 um2). A figure left out was not measured in that run.
 
@@ -37,6 +37,16 @@ route-7    e053fc5    GDS, full sign-off  -0.082    -0.11     +0.021    0       
 release-1  4acc2f7    make signoff, clean -0.082    -0.11     +0.021    0        0     881,524     `release-1.rst`_
 eco-3a     6d7fe55    ECO, full sign-off  -0.061    -0.07     +0.081             0     884,820     `eco-3.rst`_
 eco-3b     6d7fe55    ECO on release-1    -0.504    -15.03    +0.082             0                 `eco-3.rst`_
+rc-2       cf1914c    global routing      +0.001                                                   `rc-2.rst`_
+trunk-1    cf1914c    detailed routing                                                             `trunk-1.rst`_
+trunk-2    eeb437b    detailed routing                                           175               `trunk-1.rst`_
+eco-4      cf1914c    ECO, full sign-off  -0.068    -0.15     +0.114             0                 `eco-4.rst`_
+gap-1      a7eceed    extraction compare                                                           `eco-4.rst`_
+eco-5      343075f    ECO, full sign-off  +0.099    0.00      +0.033             0                 `eco-4.rst`_
+route-8    cdc1393    detailed routing    -0.176    -4.57     -0.049    0        0                 `route-8.rst`_
+eco-6      343075f    ECO, full sign-off  +0.108    0.00      +0.032             188   871,776     `route-8.rst`_
+trunk-3    dd201d1    ECO on route-8                                                               `route-8.rst`_
+release-2  see record make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -78,3 +88,8 @@ names them.
 .. _route-7.rst: route-7.rst
 .. _release-1.rst: release-1.rst
 .. _eco-3.rst: eco-3.rst
+.. _rc-2.rst: rc-2.rst
+.. _trunk-1.rst: trunk-1.rst
+.. _eco-4.rst: eco-4.rst
+.. _route-8.rst: route-8.rst
+.. _release-2.rst: release-2.rst

@@ -6,60 +6,56 @@ weights each beamformed pixel by its phase coherence factor and its sign coheren
 `seacoast_cfw`, on IHP SG13G2 at 133 MHz (7.518 ns) at the long-life grade: a 4% aging derate on top of 5% OCV, a
 maximum transition of 0.6 ns, and clock trunks at double width on Metal4 and Metal5.
 
-![Routed block](runs/release-1.png)
+![Routed block](runs/release-2.png)
 
-The picture is the routed block of release 1.0 (run `release-1`): acquisition and filter west of the macro array,
+The picture is the routed block of release 2.0 (run `release-2`): acquisition and filter west of the macro array,
 the CORDIC lanes and the reduction east of it, the finishing unit along the south edge, the index unit north of the
 array, and the bank registers, write stages and bus stages in the channels between the macro rows. The placed
 database of an earlier run, with cells coloured by unit, is in [runs/place-3.png](runs/place-3.png).
 
-**Release 1.0 is not signed off.** Release 1.0 is the commit that brings this README. Its design and flow are
-those of commit `4acc2f7`, which `make signoff` built from a clean checkout with an empty build folder, and its
-pending list that of commit `883ed37` (run `release-1`). The sign-off command ends SIGNOFF OPEN: 26 checks
-pass, and these misses stand in `signoff/pending` with their figures and causes:
+**Release 2.0: the sign-off command ends SIGNOFF PASS, and one own check fails.** Release 2.0 is the commit that
+brings this README. Its design and flow are those of commit `99cc0d3` with the ECO defaults of `3d934bc`, which
+`make signoff` built in a clean checkout with an empty build folder (run `release-2`; the record says which commit
+each step ran at, since the checkout was brought forward during the run). The block that is signed off is the
+timing ECO's result on the routed database. The sign-off command passes all 29 of its checks. Of the project's own
+checks, scan shift, `clk_core` skew (0.582 ns against 0.6), hold cells (988, none at a macro input) and the
+four-state check pass, and the trunk check fails:
 
-- Setup at the slow corner misses by 0.082 ns on 3 endpoints in `func`, in the gain product inside one phase-root
-  stage of `cfw_finish`, and by 0.051 ns on one scan input into a falling-edge register in `shift`.
-- 98 pins exceed the 0.6 ns transition limit at the slow corner (worst 0.839 ns), on single-strength register
-  outputs whose routed loads the repair after global routing did not see over the limit.
-- Three macro outputs exceed their 64 fF limit (worst 89.5 fF), where the capture register stands further along the
-  pin edge.
-- One net breaks the antenna rule after the router's last repair round (ratio 393 against 200).
-- The own trunk check fails: every trunk net carries the double-width rule, but 255 have short Metal2 or Metal3
-  wires that the detailed router adds.
+- Every clock trunk net carries the double-width rule, but 148 of the 1,186 have wires on Metal2 or Metal3 further
+  than a gcell from their pins, which the detailed router adds. Routing the trunks first and holding them, routing
+  them first without holding them, and routing them again in the ECO with everything else held each failed (runs
+  `trunk-1`, `trunk-2`, `route-8`, `trunk-3`). The row stands in `signoff/pending`.
 
-The other own checks pass: scan shift through all nine chains, `clk_core` skew 0.450 ns against 0.6, 1,377 hold
-cells with none at a macro input, and the four-state check. `signoff run --release` was not run, since nothing may be
-open for it. The hand-off views are built from this database.
+`signoff run --release` was not run, since the trunk rule is open. The hand-off views are built from this database.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Commit | Run |
 |---|---|---|---|---|
-| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS -0.082 ns, TNS -0.109 ns, 3 of 11,458 endpoints | 4acc2f7 | release-1 |
-| Setup, slow corner, `shift` | 25 MHz, slack not negative | -0.051 ns on 1 endpoint | 4acc2f7 | release-1 |
-| Hold, every corner and mode | slack not negative | +0.021 ns (fast) | 4acc2f7 | release-1 |
-| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 4acc2f7 | release-1 |
-| Latency, last index to pixel | at most 30 cycles | 29 cycles | 4acc2f7 | release-1 |
-| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 4acc2f7 | release-1 |
-| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 4acc2f7 | release-1 |
-| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 58.2% final | 4acc2f7 | release-1 |
-| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 56.0%, banks 45% | e053fc5 | route-7 |
-| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | 98 pins over at the slow corner, worst 0.839 ns; none at typical or fast | 4acc2f7 | release-1 |
-| Capacitance | Liberty limits | 3 macro outputs over at slow, worst 89.5 fF against 64 | 4acc2f7 | release-1 |
-| Clock slew at the typical corner | at most 150 ps | 114.7 ps | 4acc2f7 | release-1 |
-| Clock skew at the registers | at most 0.6 ns | 0.450 ns (`clk_core` rising-edge registers and macros, own check); 0.265 ns falling-edge | 4acc2f7 | release-1 |
-| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,272 carry the rule; 255 also have short Metal2 or Metal3 wires | 4acc2f7 | release-1 |
-| Hold cells at macro inputs (finding 9) | none | none of 1,377 | 4acc2f7 | release-1 |
-| Line and branch coverage | at least 90% | 100% and 100% | 4acc2f7 | release-1 |
-| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 4acc2f7 | release-1 |
-| IR drop | at most 3% | 0.16%, static, fed at every TopMetal1 supply pin | 4acc2f7 | release-1 |
-| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 4acc2f7 | release-1 |
-| Antennas | no violation | 1 net at ratio 393 | 4acc2f7 | release-1 |
-| Power | (recorded) | 69.3 mW at 7.518 ns on the workload's activity | 4acc2f7 | release-1 |
-| LVS, routing, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 4acc2f7 | release-1 |
+| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.074 ns (`pix_ready` to `pix_data[27]`) | 99cc0d3 | release-2 |
+| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.845 ns | 99cc0d3 | release-2 |
+| Hold, every corner and mode | slack not negative | +0.065 ns (fast) | 99cc0d3 | release-2 |
+| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 99cc0d3 | release-2 |
+| Latency, last index to pixel | at most 30 cycles | 29 cycles | 99cc0d3 | release-2 |
+| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 99cc0d3 | release-2 |
+| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 99cc0d3 | release-2 |
+| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 57.8% final | 99cc0d3 | release-2 |
+| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 55.9%, banks 44.6 to 45.0% | 99cc0d3 | release-2 |
+| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 99cc0d3 | release-2 |
+| Capacitance | Liberty limits | no pin over | 99cc0d3 | release-2 |
+| Clock slew at the typical corner | at most 150 ps | 84.6 ps | 99cc0d3 | release-2 |
+| Clock skew at the registers | at most 0.6 ns | 0.582 ns (`clk_core` rising-edge registers and macros, own check); 0.289 ns falling-edge | 99cc0d3 | release-2 |
+| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule; 148 also have Metal2 or Metal3 wires away from pins: **fails** | 99cc0d3 | release-2 |
+| Hold cells at macro inputs (finding 9) | none | none of 988 | 99cc0d3 | release-2 |
+| Line and branch coverage | at least 90% | 100% and 100% | 99cc0d3 | release-2 |
+| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 99cc0d3 | release-2 |
+| IR drop | at most 3% | 0.18% (2.1 mV), static, fed at every TopMetal1 supply pin | 99cc0d3 | release-2 |
+| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 99cc0d3 | release-2 |
+| Antennas | no violation | none | 99cc0d3 | release-2 |
+| Power | (recorded) | 68.3 mW at 7.518 ns on the workload's activity | 99cc0d3 | release-2 |
+| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 99cc0d3 | release-2 |
 
-The figures of run `release-1` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
+The figures of run `release-2` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
 own checks in the same `make signoff`. The maximum transition on core nets is judged by the sign-off command's slew
 check (`electrical`) at every corner in both modes, and its figure is in that check's report.
 
@@ -103,39 +99,42 @@ illegal macros, open supplies) and their self-test, `scripts/check_floorplan.py`
     make place        # floorplan, power grid, scan, placement and timing repair, with checks and reports
     make picture      # layout picture of the placed database
     make              # clock tree and its balancing, routing and the merged GDS
-    make handoff      # hand-off views of the final database
     make eco          # timing ECO on the routed database, as the flow variant eco
+    make handoff      # hand-off views of the final database of FLOW_VARIANT
+    make signoff      # all of the above, the hand-off views of the ECO's result, sign-off and the own checks
 
-`make signoff` runs the full sign-off command and the project's own checks on the final database, which the
-command does not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py`
-holds the `clk_core` skew at the registers and macros to 0.6 ns and every clock trunk net to Metal4 and Metal5 at
-double width, `scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and
-`scripts/xcheck.sh` is the four-state reset check. Each has a `--selftest` that breaks its input and expects a
-failure.
+Every estimate of the flow uses the platform's layer values with values fitted to the sign-off extraction over them
+(`flow/layer_rc.tcl`, run `rc-1`), and hold is repaired to 0.08 ns on those estimates (run `gap-1`).
 
-`make eco` extracts the routed database, repairs it, and routes only the nets that it edited: every other net is
-held as it was, and a check compares every untouched net's wires with the input (`make eco-selftest` breaks each of
-its checks once). On the database of run `route-5` sizing and hold repair alone took setup from -0.252 to -0.227 ns,
-and the full repair made it worse (-0.548 ns, runs `eco-2a` to `eco-2c`), so `make signoff` judges the flow's own
-final database. `CLOCK_TREE=designed` builds the designed trunk and region tree of `flow/clock_tree.tcl` instead of
-the tree builder's own (run `tree-1`).
+`make eco` extracts the routed database as sign-off does, sizes cells on setup paths to 0.1 ns over zero, repairs
+hold to 0.03 ns with the ports' own nets held, sizes up the driver of every net over a slew or capacitance limit (or
+puts a buffer beside it where there is no larger size, and at a macro output), and routes only the nets that it
+edited: every other net is held as it was, and a check compares every untouched net's wires with the input
+(`make eco-selftest` breaks each of its checks once). A round whose own extraction still shows a miss is followed by
+a second one on its result. `make signoff` judges the ECO's result, the flow variant `eco` (runs `eco-4` to
+`eco-6`). The ECO's trunk repair (`ECO_REPAIRS` with `trunks`) is an option that did not converge (run `trunk-3`).
+
+`make signoff` runs the full sign-off command and the project's own checks on that database, which the command does
+not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py` holds the
+`clk_core` skew at the registers and macros to 0.6 ns and every clock trunk net to Metal4 and Metal5 at double width,
+`scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and `scripts/xcheck.sh` is the
+four-state reset check. Each has a `--selftest` that breaks its input and expects a failure. `CLOCK_TREE=designed`
+builds the designed trunk and region tree of `flow/clock_tree.tcl` instead of the tree builder's own (run `tree-1`).
 
 Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by default).
 
 ## Open items
 
-- The misses of release 1.0 listed above, each in `signoff/pending`. The product stages closed the setup misses of
-  run `route-5` (17 endpoints at up to -0.252 ns), and the write stage the slew misses on the write data; the misses
-  left are of other paths and nets.
+- The trunk rule (above, and `signoff/pending`): 148 of 1,186 trunk nets have Metal2 or Metal3 wires away from their
+  pins. None of the four ways tried keeps them on Metal4 and Metal5 in a block that routes clean (runs `trunk-1`,
+  `trunk-2`, `route-8`, `trunk-3`); the ECO's trunk repair stays an option that did not converge.
 - The designed clock tree (`CLOCK_TREE=designed`, run `tree-1`) cut the hold cells from about 1,380 to 41 and the
-  `reg_clk` clock slew to 38 ps, and its trunk nets, routed alone ahead of the rest on Metal4 and Metal5, pass the trunk rule, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow keeps the tree
-  builder's own tree. Its full detailed route did not finish, so the trunk rule has not been seen passing on a
-  fully routed database.
-- The incremental ECO keeps every untouched wire. On the release database, sizing and hold repair (run `eco-3a`)
-  closed the gain-product paths and the antenna net and left setup at -0.061 ns on 2 endpoints from the `idx_valid`
-  port, with the slew and capacitance misses unchanged. Its full repair makes setup worse (runs `eco-2b`, `eco-3b`).
-  `make signoff` does not run the ECO, so its database is not the release's.
-- The layer RC fitted to extraction (`flow/layer_rc.tcl`, run `rc-1`) is not loaded by the flow yet.
+  `reg_clk` clock slew to 38 ps, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow
+  keeps the tree builder's own tree, with the useful-skew and balancing steps of `flow/clock_balance.tcl`.
+- The own skew is 0.582 ns against its limit of 0.6 ns (0.450 ns in release 1.0).
+- Sign-off's setup in `func` is 0.035 ns below the ECO's own figure on the worst path, a port path: the ECO's session
+  loads both corners, where the port budgets count from another reference register than in sign-off's one-corner
+  sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`).
 - DRC runs the kit's main decks. Its extra-rule decks are left out, as a release run leaves them out for a block of
   this size; one of them had no result after 89 minutes on one thread (run `route-2`), and the other five found
   nothing there.
@@ -143,3 +142,5 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
   [verification page](doc/verification.rst). The mutation check reads the RTL without its assertions, so the
   assertions that test the clock-gating and macro-enable rules cannot catch mutants there.
 - The hand-off `shift` models were not compared with the block, and the hand-off netlists were not simulated.
+- The release run's checkout was brought forward during the run; each step ran at a commit whose inputs for that step
+  equal the final commit's (run `release-2`), but the final commit itself has not been built from scratch in one go.
