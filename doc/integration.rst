@@ -4,8 +4,10 @@ Integration
 Seacoast-CFW is delivered as one hard block, ``seacoast_cfw``, with its signals routed on Metal1 to Metal5 and its
 supply pins on TopMetal1. TopMetal2 is left to the chip. The ports and their behaviour are specified in
 :doc:`interface`, and the clocking and floorplan in :doc:`plan`. Figures on this page are those of run
-``release-1``, the release candidate built by ``make signoff`` at commit ``4acc2f7``, measured by its sign-off run or
-by ``make handoff`` on its database. The block is not signed off (see "What is not signed off").
+``release-2``, release 2.0 as built by ``make signoff`` (design and flow of commit ``99cc0d3``, the timing ECO's
+defaults of ``3d934bc``), measured by its sign-off run or by ``make handoff`` on its database, which is the timing
+ECO's result. The sign-off command passes; one of the project's own checks, the trunk rule, fails (see "What is not
+signed off").
 
 Outline
 -------
@@ -52,10 +54,10 @@ Metal4 supply pins), Metal1 followpins and a ring on Metal5 and TopMetal1. The c
 TopMetal1 pin shape and connect to it with TopVia2 along its length, since the block was analysed with every shape
 fed.
 
-The static IR drop inside the block is 0.16% (1.9 mV, on ``VDD``) at 69.3 mW, at the typical corner with the
-workload's activity and ideal supplies at every TopMetal1 pin shape (run ``release-1``). This is about 58 mA on each
-rail at 1.20 V. The specification's limit of 3% per rail covers the whole path, and the drops of the two levels add,
-so the chip's grid may drop at most 2.84% (34 mV) up to the block's pins.
+The static IR drop inside the block is 0.18% (2.1 mV) at 68.3 mW, at the typical corner with the workload's
+activity and ideal supplies at every TopMetal1 pin shape (run ``release-2``). This is about 57 mA on each rail at
+1.20 V. The specification's limit of 3% per rail covers the whole path, and the drops of the two levels add, so the
+chip's grid may drop at most 2.82% (33.9 mV) up to the block's pins.
 
 Clocks
 ------
@@ -63,25 +65,25 @@ Clocks
 ============ ========= ================ ================= ================================================
 Clock        Period    High time        Clock pin cap     Insertion delay, early to late, with the grade
 ============ ========= ================ ================= ================================================
-``clk_core`` 7.518 ns  45% to 55%       0.135 pF (slow)   2.03 to 2.96 ns (slow), 0.91 to 1.35 ns (fast)
-``reg_clk``  40.0 ns   not constrained  0.059 pF (slow)   0.71 to 0.93 ns (slow), 0.32 to 0.42 ns (fast)
+``clk_core`` 7.518 ns  45% to 55%       0.140 pF (slow)   1.96 to 2.85 ns (slow), 0.88 to 1.30 ns (fast)
+``reg_clk``  40.0 ns   not constrained  0.056 pF (slow)   0.70 to 0.86 ns (slow), 0.31 to 0.39 ns (fast)
 ============ ========= ================ ================= ================================================
 
 The two clocks are asynchronous to each other. In ``shift`` both run at 40 ns. The insertion delays are the
-clock-tree-path arcs of the timing models, from the block's clock pin to its registers and macros, in ``release-1``.
+clock-tree-path arcs of the timing models, from the block's clock pin to its registers and macros, in ``release-2``.
 The chip's tree should deliver its own clocks to the registers that talk to the block at about the mean arrival
-inside the block, which the sign-off run of ``release-1`` measured as follows (from a ``sg13g2_buf_2`` at the pin, so
+inside the block, which the sign-off run of ``release-2`` measured as follows (from a ``sg13g2_buf_2`` at the pin, so
 the driver's delay is included):
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``clk_core`` 2.663 ns   1.698 ns   1.160 ns
-``reg_clk``  0.912 ns   0.579 ns   0.394 ns
+``clk_core`` 2.602 ns   1.660 ns   1.133 ns
+``reg_clk``  0.892 ns   0.567 ns   0.386 ns
 ============ ========== ========== ==========
 
-A chip register clocked at the edge at the block's clock pin instead meets hold requirements of up to 1.8 ns at the
-block's inputs and clock-to-output times of up to 4.7 ns at the slow corner (see the arcs under "Timing models").
+A chip register clocked at the edge at the block's clock pin instead meets hold requirements of up to 1.7 ns at the
+block's inputs and clock-to-output times of up to 4.8 ns at the slow corner (see the arcs under "Timing models").
 
 The high time of ``clk_core`` moves its falling edge by up to 0.376 ns. The block's constraints carry this as extra
 clock uncertainty on the rise-to-fall and fall-to-rise paths of ``clk_core``: 0.601 ns for setup and 0.426 ns for hold
@@ -123,8 +125,8 @@ Port budgets
 ------------
 
 External delays count from the mean clock arrival at the block's registers. The block's constraints take them against
-the register clock pin nearest that mean, which the integration constraints name (in ``release-1``,
-``u_finish/variance[28]$_DFF_P_/CLK`` for ``clk_core`` and ``u_cfg_port/cfg_rdata[4]$_DFFE_PN0P_/CLK`` for
+the register clock pin nearest that mean, which the integration constraints name (in ``release-2``,
+``u_finish/weight[3]$_DFF_P_/CLK`` for ``clk_core`` and ``u_cfg_port/held_wdata[8]$_DFFE_PP_/CLK`` for
 ``reg_clk``). Every input is driven by a ``sg13g2_buf_2`` and every output drives 20 fF.
 
 ================================= ======== ============== ============== ==========================================
@@ -159,9 +161,10 @@ Mode             Controls
                  the clock gates are open and the reset synchronizers are bypassed.
 ================ =============================================================================================
 
-The block has nine chains, stitched by location after placement. In ``release-1`` chains 0 to 7 run on ``clk_core``
+The block has nine chains, stitched by location after placement. In ``release-2`` chains 0 to 7 run on ``clk_core``
 with 673 registers each, of which the first 59 take the falling edge, and chain 8 runs on ``reg_clk`` with 82
-registers. Each chain starts at its ``scan_in`` bit and ends at its ``scan_out`` bit, which carries the chain's last
+registers. The first register of each ``clk_core`` chain is a write register of one bank, 248 to 570 um from the
+chain's ``scan_in`` pin. Each chain starts at its ``scan_in`` bit and ends at its ``scan_out`` bit, which carries the chain's last
 register in every mode.
 
 Register port and crossings
@@ -177,8 +180,9 @@ domains through synchronizers, every port belongs to one clock, so the chip sees
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database of the flow variant ``FLOW_VARIANT`` (``base`` by default)
-into ``build/handoff/<variant>/``, in about 2.5 minutes at 4 jobs (run ``release-1``). ``make signoff`` builds it as
+``make handoff`` builds every view from the final database of the flow variant ``FLOW_VARIANT`` (``base`` by default;
+``make signoff`` builds them from ``eco``, the timing ECO's result)
+into ``build/handoff/<variant>/``, in about 2 minutes at 4 jobs (run ``release-2``). ``make signoff`` builds it as
 well. No view is committed.
 
 =============================== ============================================ =========================================
@@ -241,30 +245,30 @@ derate:
    set_timing_derate -cell_delay -late 1.0 [get_cells u_seacoast_cfw]
 
 The arcs below are taken against ideal port timing, with a ``sg13g2_buf_2`` driving every input, the clock pins
-included, and 20 fF at every output, once through the routed block and once through the models (``release-1``). Setup
+included, and 20 fF at every output, once through the routed block and once through the models (``release-2``). Setup
 and hold are the required times at the driver of the data pin against the clock edge at the driver of the clock pin,
 and clock to output counts from that edge.
 
 =================================== ================== ================== ================== ==================
 Arc                                 Block, slow (ns)   Model, slow (ns)   Block, fast (ns)   Model, fast (ns)
 =================================== ================== ================== ================== ==================
-``smp_data[0]`` setup               -0.868             -0.886             -0.448             -0.461
-``smp_data[0]`` hold                1.606              1.627              0.740              0.755
-``idx_data[0]`` setup               0.113              0.096              -0.096             -0.111
-``idx_data[0]`` hold                1.770              1.789              0.834              0.850
-``cfg_wdata[0]`` setup              0.100              0.093              -0.005             -0.012
-``cfg_wdata[0]`` hold               0.356              0.362              0.179              0.186
-``bus_in_data[0]`` setup            -0.962             -0.975             -0.531             -0.543
-``bus_in_data[0]`` hold             1.644              1.660              0.806              0.819
-``pix_data[0]`` clock to output     3.141 to 3.648     3.239 to 3.759     1.354 to 1.567     1.403 to 1.622
-``pix_valid`` clock to output       3.300 to 3.856     3.393 to 3.964     1.408 to 1.640     1.455 to 1.693
-``bus_out_data[0]`` clock to output 3.325 to 3.894     3.381 to 3.958     1.403 to 1.635     1.434 to 1.671
-``smp_ready`` clock to output       3.823 to 4.660     4.128 to 4.768     1.607 to 1.959     1.738 to 2.012
-``cfg_ack`` clock to output         1.398 to 1.652     1.485 to 1.752     0.581 to 0.683     0.622 to 0.729
+``smp_data[0]`` setup               -0.885             -0.904             -0.456             -0.469
+``smp_data[0]`` hold                1.625              1.645              0.748              0.763
+``idx_data[0]`` setup               0.655              0.639              0.097              0.082
+``idx_data[0]`` hold                1.631              1.649              0.759              0.775
+``cfg_wdata[0]`` setup              0.108              0.102              -0.004             -0.010
+``cfg_wdata[0]`` hold               0.345              0.350              0.177              0.184
+``bus_in_data[0]`` setup            -1.019             -1.032             -0.561             -0.573
+``bus_in_data[0]`` hold             1.681              1.696              0.831              0.845
+``pix_data[0]`` clock to output     3.008 to 3.496     3.104 to 3.606     1.309 to 1.515     1.357 to 1.570
+``pix_valid`` clock to output       3.322 to 3.883     3.414 to 3.991     1.428 to 1.662     1.474 to 1.715
+``bus_out_data[0]`` clock to output 3.374 to 3.950     3.429 to 4.013     1.429 to 1.664     1.460 to 1.700
+``smp_ready`` clock to output       3.820 to 4.703     4.118 to 4.811     1.586 to 1.950     1.725 to 2.003
+``cfg_ack`` clock to output         1.411 to 1.669     1.499 to 1.769     0.585 to 0.689     0.625 to 0.735
 =================================== ================== ================== ================== ==================
 
-Input arcs agree within 0.021 ns. Late clock-to-output times are up to 0.11 ns pessimistic. Early clock-to-output
-times are up to 0.10 ns late, and at ``smp_ready`` 0.13 ns late at the fast corner and 0.31 ns at the slow corner,
+Input arcs agree within 0.020 ns. Late clock-to-output times are up to 0.11 ns pessimistic. Early clock-to-output
+times are up to 0.10 ns late, and at ``smp_ready`` 0.14 ns late at the fast corner and 0.30 ns at the slow corner,
 which is optimistic for a hold check in the chip: ``write_timing_model`` keeps the latest path to each output, and where
 several paths of different length reach one output the early library gives the early delay of the longest.
 
@@ -283,31 +287,14 @@ not a trunk. The block's own trunks are inside the block and already routed.
 What is not signed off
 ----------------------
 
-The sign-off command's run of ``release-1`` ends SIGNOFF OPEN, with every miss on the block's pending list. These
-checks are open:
+The sign-off command's run of ``release-2`` ends SIGNOFF PASS: all 29 of its checks pass, with setup at +0.074 ns and
+hold at +0.065 ns, and no pin over a slew or capacitance limit. The project's own trunk check fails: all 1,186 trunk
+nets carry the double-width rule, but 148 of them have wires on Metal2 or Metal3 further than a gcell from their
+pins. This concerns the block's own clock wiring only, and a chip that times the block with the views sees no miss.
+The own skew check passes at 0.582 ns against 0.6 ns.
 
-================== ==========================================================================================
-Check              Miss
-================== ==========================================================================================
-antenna            one net, ``net8047`` on Metal2 into ``u_store/g_pair[0].data[6]``, at a ratio of 393
-                   against 200
-slack              setup at the slow corner in ``func``, -0.082 ns on 3 of 11,458 endpoints (TNS -0.109 ns),
-                   worst ``u_finish/gain_times[1][2]`` to ``u_finish/g_phase_root[6].product_so_far[27]``
-slack              setup at the slow corner in ``shift``, -0.051 ns on 1 of 11,457 endpoints, from
-                   ``scan_in[7]`` to the scan input of ``u_store/g_bank[3].u_sram/din_fall[47]``
-electrical         98 pins over the 0.6 ns transition limit at the slow corner in both modes, worst 0.839 ns
-                   at ``u_cfg_port/_475_/B_N``
-electrical         macro outputs over 64 fF in both modes: 3 pins at the slow corner (worst
-                   ``u_store/g_bank[1].u_sram/u_macro/A_DOUT[20]`` at 89.5 fF), 2 at the typical corner and 1
-                   at the fast corner
-================== ==========================================================================================
-
-The block's own trunk check fails as well. All 1,272 trunk nets carry the double-width rule, but 255 of them have
-short wires on Metal2 or Metal3 away from pins. A chip that times the block with the views sees the setup and
-transition misses above, since they are inside the block.
-
-The views reproduce these figures: read without the database, the netlist, the slow parasitics and the ``func``
-constraints give -0.082 ns (TNS -0.109 ns), 98 pins over the transition limit and 3 over the capacitance limit
+The views reproduce the sign-off figures: read without the database, the netlist, the slow parasitics and the
+``func`` constraints give +0.074 ns of setup, no pin over the transition limit and none over the capacitance limit
 (``views_func_slow_1p08V_125C.txt``).
 
 The views themselves are not judged by the sign-off command. The abstract is held to the database only by

@@ -333,14 +333,15 @@ the pins of their macros. The bus runs through channel C on Metal3 and Metal5, w
 the width and stage two at about three quarters, but west of the lane band. The two copies of the write stage sit at
 the middle of channels A and B over the gap between the macro columns.
 
-``clk_core`` enters at the middle of the south edge. Its trunk climbs on Metal4 through the gap between the macro
-columns and branches on Metal5 along channel C, with Metal4 spines in the west and east bands. The scan inputs of the
+``clk_core`` enters at the middle of the south edge. In the designed tree its trunk climbs on Metal4 through the
+gap between the macro columns and branches on Metal5 along channel C, with Metal4 spines in the west and east bands;
+the default flow builds the tree builder's tree instead (see "Clock tree and routing"). The scan inputs of the
 ``clk_core`` chains stand over the column gap: chains 0 to 3, which start in the banks of rows 0 and 1, on the south
 edge, and chains 4 to 7, which start in rows 2 and 3, on the north edge beside the index pins. From the south edge
 the top row's chain input was 1.5 mm from its first register and missed its budget in ``shift`` (run
-``release-1``). The power grid uses
-Metal1 followpins, Metal5 horizontal straps that also cross the macros' Metal4 supply pins, and TopMetal1 vertical
-straps, which are the block's supply pins. Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
+``release-1``). The power grid uses Metal1 followpins, Metal5 horizontal straps that also cross the macros' Metal4
+supply pins, and TopMetal1 vertical straps, which are the block's supply pins. Signals route on Metal1 to Metal5, and
+TopMetal2 is left to the chip.
 
 Clock tree and routing
 ----------------------

@@ -10,7 +10,8 @@ as in run ``place-1``.
 Variant                                                        WNS (ns)  TNS (ns)  Slew viol.
 ============================================================== ========= ========= ==========
 ``place-1`` for comparison                                     -0.934    -67.1     29
-timing-driven global placement with fences                     diverged (GPL-0307), or crashed in buffering (RSZ-2008)
+timing-driven global placement with fences (diverged in        -         -         -
+GPL-0307, or crashed in buffering in RSZ-2008)
 fences, repair before legalization with buffering              -0.922    -21.8     350
 fences, repair after legalization, sizing only                 -1.280    -23.4     359
 as above, with the RTL of ``14d970c``                          -0.708    -4.0      333

@@ -1,5 +1,5 @@
 Third routed pass: balanced clock branches, scan port buffers and repair margins
-===============================================================================
+================================================================================
 
 Run ``route-3`` is ``make gds`` at commit ``df22e5a``, at 8 threads, from the floorplan onward (38 minutes), followed
 by ``scripts/ci.sh signoff`` (the full sign-off command and the own checks, 9 minutes).
@@ -42,19 +42,19 @@ apply to routing alone), and hold repair keeps 0.12 ns.
 Result
 ------
 
-=============================== ============================ ============================
-Figure                          ``route-2``                  ``route-3``
-=============================== ============================ ============================
-setup, slow, ``func``           -0.385 ns, 37 endpoints      -0.311 ns, 37 endpoints
-hold, fast                      -0.128 ns, 12 endpoints      +0.005 ns
-slew over 0.6 ns, slow          234 pins, worst 0.778 ns     93 pins, worst 0.816 ns
-capacitance                     1 macro output at 66.8 fF    none
-port buffers                    3 scan ports without         pass
-clock slew, typical             161.5 ps on 4 pins           377.4 ps on 17 pins
+=============================== ============================= ============================
+Figure                          ``route-2``                   ``route-3``
+=============================== ============================= ============================
+setup, slow, ``func``           -0.385 ns, 37 endpoints       -0.311 ns, 37 endpoints
+hold, fast                      -0.128 ns, 12 endpoints       +0.005 ns
+slew over 0.6 ns, slow          234 pins, worst 0.778 ns      93 pins, worst 0.816 ns
+capacitance                     1 macro output at 66.8 fF     none
+port buffers                    3 scan ports without          pass
+clock slew, typical             161.5 ps on 4 pins            377.4 ps on 17 pins
 DRC (main decks)                clean, extra decks unfinished clean, extra decks left out
-skew (own check)                0.804 ns                     0.581 ns
-hold cells, none at macros      595                          1,317
-=============================== ============================ ============================
+skew (own check)                0.804 ns                      0.581 ns
+hold cells, none at macros      595                           1,317
+=============================== ============================= ============================
 
 The worst setup path now runs from ``u_finish/weight`` to ``u_finish/pix_data`` (the product of the magnitude and
 the weight): 6.3 ns of logic, launched at 2.84 ns on a gated branch and captured at 2.42 ns on the ungated tree with

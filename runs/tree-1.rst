@@ -1,5 +1,5 @@
 Designed clock tree: trunk, region drivers and gates among their registers (draft)
-=================================================================================
+==================================================================================
 
 Run ``tree-1`` builds ``clk_core``'s tree to a designed structure and judges it at the tree and at global routing.
 Every variant starts from the placed database of ``route-5`` (the ``base`` variant), copied into flow variants of
