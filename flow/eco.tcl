@@ -1064,14 +1064,7 @@ if {$step eq "route"} {
     dict for {name reason} $edited {
       set net [$block findNet $name]
       if {$reason ne "trunk" && $net ne "NULL" && [$net getWire] eq "NULL"} {
-        set guides {}
-        foreach guide [$net getGuides] {
-          set box [$guide getBox]
-          lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
-        lappend waiting [list $net NULL $guides]
+        lappend waiting [list $net [take_guides $net]]
       }
     }
     set_routing_layers -signal Metal4-Metal5
@@ -1085,13 +1078,7 @@ if {$step eq "route"} {
 
   if {$trunk_pass} {
     foreach entry $waiting {
-      lassign $entry net wire guides
-      foreach guide $guides {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
-        set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect rect $x1 $y1 $x2 $y2] $congested]
-        $created setIsJumper $jumper
-        $created setIsConnectedToTerm $term
-      }
+      give_guides {*}$entry
     }
     foreach name $trunks {
       dict set edited $name trunk

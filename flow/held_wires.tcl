@@ -58,13 +58,7 @@ proc hold_wires {nets} {
     foreach shape [wire_shapes $wire] {
       odb::dbSBox_create $swire {*}$shape STRIPE
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
+    set guides [take_guides $net]
     $wire detach
     $net setSpecial
     lappend held [list $net $wire $guides]
@@ -78,12 +72,28 @@ proc release_wires {held} {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
-      set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect rect $x1 $y1 $x2 $y2] $congested]
-      $created setIsJumper $jumper
-      $created setIsConnectedToTerm $term
-    }
+    give_guides $net $guides
+  }
+}
+
+# a net's route guides, taken off it and given back
+proc take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  return $guides
+}
+
+proc give_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
+    set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect rect $x1 $y1 $x2 $y2] $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $term
   }
 }
 
