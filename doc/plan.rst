@@ -369,7 +369,7 @@ Every estimate of the flow uses the platform's layer values with values fitted t
 (``flow/layer_rc.tcl``, run ``rc-1``), so that repair at placement and after global routing sees the loads that
 extraction finds. Hold is repaired to a margin of 0.08 ns on those estimates, the largest amount by which extraction
 read an endpoint's hold slack below the global-route estimate (0.06 ns), with 0.02 ns for the step from global to
-detailed routes (run ``gap-1``). The routed database then passes the incremental timing ECO of ``flow/eco.tcl``,
+detailed routes (run ``gap-1``; on the block of run ``release-2`` the largest gap was 0.052 ns). The routed database then passes the incremental timing ECO of ``flow/eco.tcl``,
 whose result is the block that is signed off: it extracts the block as sign-off does, sizes cells on setup paths to
 0.1 ns over zero, repairs hold to 0.03 ns while the ports' own nets are held, sizes up the drivers of nets over a
 slew or capacitance limit (a buffer beside the driver where there is no larger size, or for a macro output), and
