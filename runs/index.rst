@@ -47,6 +47,7 @@ route-8    cdc1393    detailed routing    -0.176    -4.57     -0.049    0       
 eco-6      343075f    ECO, full sign-off  +0.108    0.00      +0.032             188   871,776     `route-8.rst`_
 trunk-3    dd201d1    ECO on route-8                                                               `route-8.rst`_
 release-2  see record make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
+release-2c 9e88cf3    make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:

@@ -21,7 +21,15 @@ hand-off, sign-off, checks    ``f2d562f``      the pending list with the trunk r
 ============================= ================ ==============================================================
 
 Between ``99cc0d3`` and the final commit only the ECO's default repairs (``flow/eco.mk``) changed in the flow, and
-that change was in before the ECO ran, so the final commit builds the same block. Times: global routing 4 min,
+that change was in before the ECO ran, so the final commit builds the same block.
+
+Reproduction (run ``release-2c``): ``make signoff`` with ``SIGNOFF_RECORD=1`` in a second clean clone, of commit
+``9e88cf3``, in one uninterrupted run of 66 min at 8 threads (the clone was brought to ``daf3a80`` during placement,
+which changes only documents and folds the ECO's guide handling into two procedures). Its ``4_cts.odb``,
+``5_route.odb`` and the ECO's ``6_final.odb`` are byte-identical to those of ``release-2`` (sha1 ``459a0738``,
+``d8d414fa`` and ``99718773``); the GDS files differ only in 1,284 bytes, in groups of three at the date fields of the
+library and structure headers. Its sign-off run ended ``SIGNOFF PASS seacoast_cfw: 29 passed`` and wrote the same
+``runs/signoff.csv``, and its own checks the same result (4 passed, clocks failed on 148 trunk nets). Times: global routing 4 min,
 detailed routing 17 min, fill, final report and GDS 3 min, ECO 14.5 min (one round), hand-off views 2 min, sign-off
 8.5 min, own checks 1.5 min.
 

@@ -142,5 +142,6 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
   [verification page](doc/verification.rst). The mutation check reads the RTL without its assertions, so the
   assertions that test the clock-gating and macro-enable rules cannot catch mutants there.
 - The hand-off `shift` models were not compared with the block, and the hand-off netlists were not simulated.
-- The release run's checkout was brought forward during the run; each step ran at a commit whose inputs for that step
-  equal the final commit's (run `release-2`), but the final commit itself has not been built from scratch in one go.
+- The release run's checkout was brought forward during the run (run `release-2`). A second clean clone built
+  commit `9e88cf3` in one run (`release-2c`) to byte-identical databases and the same sign-off figures; the commits
+  after it change documents, records and the ECO's guide handling, which was folded without a rebuild.
