@@ -3,10 +3,11 @@
 # exist only in the variant that the input came from.
 ECO_INPUT ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base/5_route.odb
 ECO_VARIANT ?= eco
-# The trunk repair (ECO_REPAIRS += trunks) routes the trunk nets with lower wires again on Metal4 and Metal5 alone;
-# it is left out, since its via stacks pushed 341 held nets out and the rounds after it did not converge (run
-# trunk-3).
-ECO_REPAIRS ?= limits sizing hold
+# The trunk repair routes the few trunk nets that the flow's trunk pass left with lower wires (a neighbouring trunk's
+# pin zone lay on their way) again, alone, with Metal2 and Metal3 kept to zones around their own pins and every other
+# net held (run trunk-4). Routed again on Metal4 and Metal5 alone from the stock routing, without those zones, their
+# via stacks had pushed 341 held nets out and the rounds did not converge (run trunk-3).
+ECO_REPAIRS ?= trunks limits sizing hold
 # Margins on the extracted block. Its port paths read up to 0.08 ns better in the ECO's session than at sign-off,
 # which loads one corner at a time (the port budgets count from a mean clock arrival), so sizing aims 0.1 ns over
 # zero and hold repair keeps that much setup slack on the paths that it delays (runs eco-3a, eco-4). Hold repair needs only
@@ -33,7 +34,10 @@ ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) \
 	$(if $(LAYER_RC),LAYER_RC=$(abspath $(LAYER_RC)))
-ECO_ROUTE_ROUNDS ?= 3
+# Since the routing step holds the clock trunks, antenna repair after routing is the ECO's; the diodes' nets take a
+# routing session of their own and may let go of another held net (run trunk-4: released nets, antennas, one more
+# released net), so up to five sessions route a round.
+ECO_ROUTE_ROUNDS ?= 5
 ECO_FIRST_ITERATIONS ?= 10
 
 # A round that leaves setup, hold or limit misses in its own extraction (eco_open) is followed by another on its
@@ -67,6 +71,7 @@ eco-reroute:
 	for round in $$(seq 2 $(ECO_ROUTE_ROUNDS)); do \
 		test -e $(ECO_RESULTS)/eco_pending || break; \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access$(ECO_ROUND_TAG)_$$round ECO_STEP=access ECO_ODB=$(ECO_RESULTS)/eco_edited.odb && \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_trunk$(ECO_ROUND_TAG)_$$round ECO_STEP=route ECO_TRUNK_PASS=1 ECO_ODB=$(ECO_RESULTS)/eco_edited.odb && \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_route$(ECO_ROUND_TAG)_$$round ECO_STEP=route ECO_ODB=$(ECO_RESULTS)/eco_edited.odb || exit 1; \
 	done
 	test ! -e $(ECO_RESULTS)/eco_pending

@@ -132,6 +132,7 @@ proc read_corners {stem} {
 }
 
 source [file join [file dirname [info script]] held_wires.tcl]
+source [file join [file dirname [info script]] trunks.tcl]
 
 proc net_digest {net} {
   set text {}
@@ -182,47 +183,6 @@ proc hold_unedited {block edited} {
     }
   }
   return [hold_wires $nets]
-}
-
-# clock trunk nets with wires off Metal4 and Metal5 further than one gcell from their pins, as the own trunk check
-# counts them
-proc trunk_faults {block} {
-  set xs [[$block getGCellGrid] getGridX]
-  set reach [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set faults {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "grade_trunk" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-    foreach shape [wire_shapes [$net getWire]] {
-      if {[llength $shape] == 3} {
-        lassign $shape via x y
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        lassign [list $x $y $x $y] x0 y0 x1 y1
-      } else {
-        lassign $shape layer x0 y0 x1 y1
-        set layers [list [$layer getName]]
-      }
-      if {![llength [lsearch -all -inline -not -regexp $layers {^Metal[45]$}]]} {
-        continue
-      }
-      set close 0
-      foreach pin $pins {
-        if {$x0 >= [$pin xMin] - $reach && $y0 >= [$pin yMin] - $reach && $x1 <= [$pin xMax] + $reach &&
-            $y1 <= [$pin yMax] + $reach} {
-          set close 1
-          break
-        }
-      }
-      if {!$close} {
-        lappend faults $net
-        break
-      }
-    }
-  }
-  return $faults
 }
 
 proc route_edited {edited route_args} {
@@ -985,9 +945,9 @@ if {$step eq "repair"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   set edited [edited_nets $block $before]
 
-  # The detailed router of the flow's routing step puts Metal2 and Metal3 wires on some clock trunk nets. Those are
-  # routed again by the trunk pass of the routing rounds, with only Metal4 and Metal5 for wires and every other net
-  # held (runs trunk-1 and trunk-2: routed ahead of the rest, the trunks took other pins' access).
+  # The trunk pass of the flow's global routing step leaves a few clock trunk nets with Metal2 or Metal3 wires where
+  # another trunk's pin zone lies on their way (run trunk-4). Those are routed again by the trunk pass of the routing
+  # rounds, with Metal2 and Metal3 kept to zones around their own pins and every other net held.
   if {"trunks" in $repairs} {
     set trunks [trunk_faults $block]
     foreach net $trunks {
@@ -1051,8 +1011,9 @@ if {$step eq "route"} {
   file delete $drc_report
   set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log] $arguments]
 
-  # The trunk pass routes the trunk nets alone, with only Metal4 and Metal5 for wires, while every net with wires is
-  # held and the other edited nets give up their guides until the next session.
+  # The trunk pass routes the trunk nets alone, with Metal2 and Metal3 kept to zones around their pins
+  # (flow/trunks.tcl), while every net with wires is held and the other edited nets give up their guides until the
+  # next session.
   set trunk_pass [expr {[env_var_exists_and_non_empty ECO_TRUNK_PASS] && $::env(ECO_TRUNK_PASS)}]
   set waiting {}
   if {$trunk_pass} {
@@ -1067,7 +1028,10 @@ if {$step eq "route"} {
         lappend waiting [list $net [take_guides $net]]
       }
     }
-    set_routing_layers -signal Metal4-Metal5
+    set trunk_list [lmap name $trunks {$block findNet $name}]
+    set zone [ord::microns_to_dbu $::env(TRUNK_PIN_ZONE)]
+    set keepout [concat [trunk_keepout $trunk_list $zone] \
+      [trunk_pin_guard $trunk_list $zone [ord::microns_to_dbu $::env(TRUNK_PIN_GUARD)]]]
     utl::info FLW 959 "trunk pass: [llength $trunks] clock trunk nets, [llength $waiting] edited nets wait"
     foreach name $trunks {
       dict set edited $name routing
@@ -1077,6 +1041,9 @@ if {$step eq "route"} {
   route_edited $edited $route_args
 
   if {$trunk_pass} {
+    foreach obstruction $keepout {
+      odb::dbObstruction_destroy $obstruction
+    }
     foreach entry $waiting {
       give_guides {*}$entry
     }
@@ -1124,10 +1091,15 @@ if {$step eq "route"} {
     set state [snapshot $block]
     repair_antennas
     dict for {name reason} [edited_nets $block $state] {
-      if {![dict exists $edited $name]} {
+      set net [$block findNet $name]
+      # a clock trunk with a diode is routed again by the trunk pass of the next session (run trunk-4: routed with
+      # the others, three came out with long Metal3 wires)
+      set rule [expr {$net eq "NULL" ? "NULL" : [$net getNonDefaultRule]}]
+      if {$rule ne "NULL" && [$rule getName] eq "grade_trunk"} {
+        dict set edited $name trunk
+      } elseif {![dict exists $edited $name]} {
         dict set edited $name antenna
       }
-      set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

@@ -1,5 +1,5 @@
-Designed clock tree: trunk, region drivers and gates among their registers (draft)
-==================================================================================
+Designed clock tree: trunk, region drivers and gates among their registers
+==========================================================================
 
 Run ``tree-1`` builds ``clk_core``'s tree to a designed structure and judges it at the tree and at global routing.
 Every variant starts from the placed database of ``route-5`` (the ``base`` variant), copied into flow variants of
@@ -112,10 +112,9 @@ on 135 of 846 trunk nets; with Metal4 and Metal5 only, the trunk check passed on
 The lower shapes are the via stacks and pin access within one gcell (7.2 um) of a pin. In the routing step of
 ``tree2`` the first pass routed its 1,388 trunk nets in 332 s at 4 threads with no violation. The second pass, which
 routes every other net around the held trunks, had not finished its first iteration 20 minutes in (at 20%, with no
-violation so far), on a machine shared with other runs, so the trunk check has not yet been seen on a fully routed
-database. A special net with route
-guides stopped the router's own check ahead of routing (signal 11 in ``grt::GlobalRouter::mergeSegments``), so the
-held trunks give up their guides.
+violation so far), on a machine shared with other runs, and it never finished (below), so the trunk check was never
+seen on a fully routed database. A special net with route guides stopped the router's own check ahead of routing
+(signal 11 in ``grt::GlobalRouter::mergeSegments``), so the held trunks give up their guides.
 
 Left open
 ---------
@@ -124,7 +123,9 @@ Left open
   ``route-5``. Gated and free registers and macros inside a region, and the regions that carry the finishing unit's
   paths, need to be balanced without long chains. The south-east corner of the south band and the lane band are
   the first candidates for one shared spine.
-- Detailed routing of ``tree2`` with both hooks was still running when this draft was written; its result, the trunk
-  check on it and the router's violation count are to be added. No extraction or sign-off run was made.
+- Detailed routing of ``tree2`` with both hooks ended before its first iteration was complete, when the session that
+  ran it stopped; no routed database of the designed tree exists. The trunk check on detailed routes, the router's
+  violation count, extraction and sign-off were never run on the designed tree. Runs ``trunk-1`` and ``trunk-2``
+  took the same routing scheme to the default tree.
 - The hold margin (``HOLD_SLACK_MARGIN`` 0.12 ns) was not derived again.
 - The copied gates are new cells behind the same enables; the equivalence and structure checks have not seen them.
