@@ -172,13 +172,19 @@ proc block_digests {block} {
 # session and keeps it, so the nets must be held before its first command, and its pin access crashed there writing
 # access points back (dbITerm::setAccessPoint). Pin access therefore runs in a session of its own after each change
 # of cells, and the routing session uses the access points that it stored.
-# Trunk nets that the trunk pass routed are held like the others.
+# Trunk nets that the trunk pass routed are held like the others. In the trunk pass every other net with wires is
+# held, edited or not, since the pass's keep-out covers their Metal2 and Metal3 (run trunk-4: an edited net routed in
+# an earlier session and left free gave 3,000 violations against it).
 proc hold_unedited {block edited} {
+  set trunk_pass [expr {[info exists ::trunk_pass] && $::trunk_pass}]
   set nets {}
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getWire] ne "NULL" && ![$net isSpecial] &&
-        (![dict exists $edited $name] || [dict get $edited $name] eq "trunk")} {
+    if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set reason [expr {[dict exists $edited $name] ? [dict get $edited $name] : ""}]
+    if {$reason eq "" || $reason eq "trunk" || ($trunk_pass && $reason ne "routing")} {
       lappend nets $net
     }
   }
