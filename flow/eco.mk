@@ -71,7 +71,6 @@ eco-reroute:
 	for round in $$(seq 2 $(ECO_ROUTE_ROUNDS)); do \
 		test -e $(ECO_RESULTS)/eco_pending || break; \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access$(ECO_ROUND_TAG)_$$round ECO_STEP=access ECO_ODB=$(ECO_RESULTS)/eco_edited.odb && \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_trunk$(ECO_ROUND_TAG)_$$round ECO_STEP=route ECO_TRUNK_PASS=1 ECO_ODB=$(ECO_RESULTS)/eco_edited.odb && \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_route$(ECO_ROUND_TAG)_$$round ECO_STEP=route ECO_ODB=$(ECO_RESULTS)/eco_edited.odb || exit 1; \
 	done
 	test ! -e $(ECO_RESULTS)/eco_pending

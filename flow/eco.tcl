@@ -1098,12 +1098,9 @@ if {$step eq "route"} {
     repair_antennas
     dict for {name reason} [edited_nets $block $state] {
       set net [$block findNet $name]
-      # a clock trunk with a diode is routed again by the trunk pass of the next session (run trunk-4: routed with
-      # the others, three came out with long Metal3 wires)
-      set rule [expr {$net eq "NULL" ? "NULL" : [$net getNonDefaultRule]}]
-      if {$rule ne "NULL" && [$rule getName] eq "grade_trunk"} {
-        dict set edited $name trunk
-      } elseif {![dict exists $edited $name]} {
+      # A clock trunk with a diode routes with the other nets, on every layer: routed again by a trunk pass in each
+      # session, one trunk took a diode a session and its third pass ended open (run trunk-4).
+      if {![dict exists $edited $name]} {
         dict set edited $name antenna
       }
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
