@@ -105,19 +105,25 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tc
 route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
 
-# The detailed routing step holds the clock trunks as special nets (flow/trunk_hold.tcl). Its pin access would crash
-# writing access points back with held nets (dbITerm::setAccessPoint, run trunk-4), so it uses those that the trunk
-# pass stored, and its antenna repair, which would need pin access for the diodes, is left to the ECO's routing
-# rounds, which repair antennas after routing in sessions of their own. The seed is OR_SEED of flow/config.mk.
+# With TRUNK_PASS = 1 (flow/config.mk) the clock trunks are routed first, after global routing, and the detailed
+# routing step holds them as special nets (flow/trunk_hold.tcl). Its pin access would crash writing access points
+# back with held nets (dbITerm::setAccessPoint, run trunk-4), so it uses those that the trunk pass stored, and its
+# antenna repair, which would need pin access for the diodes, is left to the ECO's routing rounds. The seed is OR_SEED
+# of flow/config.mk.
+TRUNK_PASS ?= 0
 HELD_ROUTE_ARGS := -or_seed 17 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -no_pin_access
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_setup.tcl flow/antenna_hold.tcl \
 	flow/trunk_route.tcl flow/trunk_hold.tcl flow/trunks.tcl flow/held_wires.tcl
+ifeq ($(TRUNK_PASS),1)
 	$(ORFS) do-5_1_grt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk \
 		TRUNK_INPUT=$(RESULTS)/5_1_grt.odb TRUNK_OUTPUT=$(RESULTS)/5_1_trunk.odb
 	mv $(RESULTS)/5_1_trunk.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route DETAILED_ROUTE_ARGS="$(HELD_ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+else
+	$(ORFS) do-route
+endif
 
 # metal fill, final reports and the merged GDS
 gds: route

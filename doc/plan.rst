@@ -364,8 +364,9 @@ where a Metal3 track joins two pins (run ``trunk-4``). The flow therefore draws 
   come out with a lower wire where another trunk's pin zone lies on their way (8 of 1,186 in run ``trunk-4``).
 - Detailed routing holds the trunks as drawn (``flow/trunk_hold.tcl``) and routes every other net around them. It
   uses the access points that the trunk pass stored, and leaves antenna repair to the ECO.
-- The timing ECO mends antennas, and its trunk repair routes again, alone and under the keep-out of their own pins,
-  the trunk nets that still have lower wires and those that antenna repair gave a diode, with every other net held.
+- The timing ECO's trunk repair routes the trunk nets that still have lower wires again, alone and under the
+  keep-out of their own pins, with every other net held. The ECO then mends antennas; a trunk net that gets a diode
+  is routed again with the other edited nets, on every layer, and may come out with lower wires (run ``trunk-4``).
 
 Three earlier ways were dropped: routed first on every layer and held, the trunks' lower wires took the pin access of
 neighbouring cells and left 170 shorts (run ``trunk-2``); routed first and not held, 112 of them came out open (run

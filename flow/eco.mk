@@ -3,11 +3,11 @@
 # exist only in the variant that the input came from.
 ECO_INPUT ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/base/5_route.odb
 ECO_VARIANT ?= eco
-# The trunk repair routes the few trunk nets that the flow's trunk pass left with lower wires (a neighbouring trunk's
-# pin zone lay on their way) again, alone, with Metal2 and Metal3 kept to zones around their own pins and every other
-# net held (run trunk-4). Routed again on Metal4 and Metal5 alone from the stock routing, without those zones, their
-# via stacks had pushed 341 held nets out and the rounds did not converge (run trunk-3).
-ECO_REPAIRS ?= trunks limits sizing hold
+# The trunk repair (ECO_REPAIRS += trunks) routes the trunk nets with lower wires again, alone, with Metal2 and
+# Metal3 kept to zones around their own pins and every other net held. It is meant for the few that the trunk pass
+# of TRUNK_PASS = 1 leaves (8 in run trunk-4, all routed clean); on the stock routing, on Metal4 and Metal5 alone and
+# without those zones, its via stacks had pushed 341 held nets out and the rounds did not converge (run trunk-3).
+ECO_REPAIRS ?= limits sizing hold
 # Margins on the extracted block. Its port paths read up to 0.08 ns better in the ECO's session than at sign-off,
 # which loads one corner at a time (the port budgets count from a mean clock arrival), so sizing aims 0.1 ns over
 # zero and hold repair keeps that much setup slack on the paths that it delays (runs eco-3a, eco-4). Hold repair needs only
@@ -34,9 +34,9 @@ ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) \
 	$(if $(LAYER_RC),LAYER_RC=$(abspath $(LAYER_RC)))
-# Since the routing step holds the clock trunks, antenna repair after routing is the ECO's; the diodes' nets take a
-# routing session of their own and may let go of another held net (run trunk-4: released nets, antennas, one more
-# released net), so up to five sessions route a round.
+# With TRUNK_PASS = 1 antenna repair after routing is the ECO's; the diodes' nets take a routing session of their
+# own and may let go of another held net (run trunk-4: released nets, antennas, one more released net), so up to
+# five sessions route a round. Without it the loop ends at the first session that leaves nothing pending.
 ECO_ROUTE_ROUNDS ?= 5
 ECO_FIRST_ITERATIONS ?= 10
 

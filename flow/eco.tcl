@@ -1098,8 +1098,9 @@ if {$step eq "route"} {
     repair_antennas
     dict for {name reason} [edited_nets $block $state] {
       set net [$block findNet $name]
-      # A clock trunk with a diode routes with the other nets, on every layer: routed again by a trunk pass in each
-      # session, one trunk took a diode a session and its third pass ended open (run trunk-4).
+      # A clock trunk with a diode routes with the other nets, on every layer. After the trunk pass of TRUNK_PASS = 1
+      # three such trunks came out open; routed again by a trunk pass in each session, one took a diode a session
+      # and its pass ended with a connectivity error (run trunk-4).
       if {![dict exists $edited $name]} {
         dict set edited $name antenna
       }

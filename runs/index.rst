@@ -48,6 +48,8 @@ eco-6      343075f    ECO, full sign-off  +0.108    0.00      +0.032            
 trunk-3    dd201d1    ECO on route-8                                                               `route-8.rst`_
 release-2  see record make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
 release-2c 9e88cf3    make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
+trunk-4    5c4bce0    detailed routing                                                 0                 `trunk-4.rst`_
+eco-7      a1f3546    ECO on trunk-4      +0.080    0.00      +0.057             0                 `trunk-4.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -94,3 +96,4 @@ names them.
 .. _eco-4.rst: eco-4.rst
 .. _route-8.rst: route-8.rst
 .. _release-2.rst: release-2.rst
+.. _trunk-4.rst: trunk-4.rst

@@ -87,15 +87,23 @@ On part ``d`` (variant ``t4eco``, commit ``5c4bce0`` with the trunk repair in ``
 
 The three routing sessions of a round were used up there; a fourth, run by hand, ended with no violation and no
 unedited net changed, and an extracted result of +0.080 ns setup and +0.057 ns hold. The own trunk check on it found
-3 trunk nets with lower wires: the trunks that antenna repair had given diodes, which the ECO had routed again with
-the other edited nets on every layer. So the ECO now hands a trunk net that gets a diode to the trunk pass, runs the
-trunk pass in every later session of a round, allows five sessions a round, and in its trunk pass holds every other
-net with wires, edited or not: in the first try of that (variant ``t4eco2``) an edited net routed in an earlier
-session was left free under the keep-out and the pass stood at 3,000 violations, and it was stopped.
+3 trunk nets with lower wires: trunks that antenna repair had given diodes (``clknet_leaf_1_clk_core``,
+``clknet_leaf_4_clk_core`` and one more), which the ECO had routed again with the other edited nets on every layer.
+
+Two changes were then tried on the same input. Handing a trunk net that gets a diode to a trunk pass run in every
+later session of a round, the first try (variant ``t4eco2``) left the edited nets routed in an earlier session free
+under the keep-out, and that pass stood at 3,000 violations; it was stopped, and the trunk pass now holds every net
+with wires but its own (commit ``7c26479``). The second try (variant ``t4eco3``) routed the 12 trunk nets (the 8 and
+4 with diodes) in each session, but each session from the third on found one net over the antenna ratio and gave it
+one more diode (the trunk ``u_store/delaynet_51_clk_core`` and the signal net ``net9603`` had three each by then), and
+in the fifth session the trunk pass stopped on that trunk with a connectivity error (``DRT-0206``), so the ECO
+failed. The ECO therefore routes an antenna-mended trunk with the other edited nets again,
+with five routing sessions a round (commit ``a1f3546``), as in ``t4eco`` where a fourth session had been enough.
 
 Outcome
 -------
 
-The flow routes the trunks first under the keep-out and holds them through detailed routing, and the ECO mends
-their antennas and routes the few that the trunk pass left with lower wires again (commits ``5c4bce0`` and
-``7c26479``). The figures of the block built that way are in the record of the run that built it.
+The flow routes the trunks first under the keep-out and holds them through detailed routing, and the ECO routes the
+few that the trunk pass left with lower wires again; trunk nets that the ECO's antenna repair gives diodes are routed
+on every layer and are expected to remain as the trunk rule's misses (commits ``5c4bce0``, ``7c26479`` and
+``a1f3546``). The figures of the block built that way are in the record of the run that built it.
