@@ -100,10 +100,37 @@ in the fifth session the trunk pass stopped on that trunk with a connectivity er
 failed. The ECO therefore routes an antenna-mended trunk with the other edited nets again,
 with five routing sessions a round (commit ``a1f3546``), as in ``t4eco`` where a fourth session had been enough.
 
+Run ``eco-7`` is that ECO of commit ``a1f3546`` on part ``d`` (variant ``t4eco4``, 6 threads). It took the same
+course as ``t4eco``, and its fourth routing session ended the round with no violation and no unedited net changed::
+
+    [INFO FLW-0996] 0 nets that the ECO did not edit have changed wires; 171 edited, 50811 in the input
+    ECO result, extracted                                     0.080      0.000      0.057      0.000
+
+The own trunk check on its ``6_final.odb`` found the 8 trunk nets of the trunk pass clean and 3 trunk nets with lower
+wires, the same three as in ``t4eco``:
+
+    FAIL 3 trunk nets with routing off Metal4 and Metal5 away from pins: clknet_leaf_1_clk_core (...), clknet_leaf_4_clk_core (...), u_store/delaynet_51_clk_core (...)
+
+The sign-off command then ran on ``eco-7`` (hand-off views at 4 jobs, ``scripts/ci.sh signoff`` with the variant):
+the same three nets are open, each in two or three pieces, which its parasitics, routing and LVS checks fail on::
+
+    fail opens: 3 of 50816 signal nets open: u_store/delaynet_51_clk_core (u_store/g_bank[3].u_sram/clock_balance_17410802/A on Metal1 at 257.308 1060.080 um does not reach u_store/g_bank[2].u_sram/clock_balance_16410792/A), clknet_leaf_1_clk_core (...), clknet_leaf_4_clk_core (...)
+    fail rules/Min_Area/Metal4: 4 ...: clknet_leaf_1_clk_core at 135.840 685.020 um, clknet_leaf_4_clk_core at 1735.200 744.660 um, ...
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_store/g_bank[5].u_sram/u_macro/A_DOUT[45] 64.7 fF (at most 64)
+
+The router had reported no violation in the session that routed them, and their route guides join every pin; why
+it left them in pieces was not found. One macro output ended 1% over its capacitance limit, which the ECO's limit
+repair had not seen. The equivalence, gate-level simulation and record checks of that run also failed, but they
+compared the variant with the synthesized netlist of the development build's ``base`` variant, which came from an
+older experiment, so they say nothing of this block; the other checks passed.
+
 Outcome
 -------
 
-The flow routes the trunks first under the keep-out and holds them through detailed routing, and the ECO routes the
-few that the trunk pass left with lower wires again; trunk nets that the ECO's antenna repair gives diodes are routed
-on every layer and are expected to remain as the trunk rule's misses (commits ``5c4bce0``, ``7c26479`` and
-``a1f3546``). The figures of the block built that way are in the record of the run that built it.
+The trunk pass, the hold through detailed routing and the ECO's trunk repair keep every trunk net that does not get
+a diode on Metal4 and Metal5 (1,183 of 1,186), but the ECO's antenna repair, which the routing step had to hand over
+to it, leaves the trunks that it mends open, so the block is not routed clean. The trunk pass stays an option of the
+flow (``TRUNK_PASS = 1``, commit ``ba0c7ca``), and the default flow is release 2.0's again. What is left is antenna
+repair on the trunks before they are held: mended in the trunk pass's own session and routed again there, the
+router did not converge (27 and then 77 violations after the diodes, in a variant ``t5`` of the step that was taken
+out again); in a session of its own after the trunk pass it was not tried.

@@ -24,7 +24,10 @@ four-state check pass, and the trunk check fails:
 - Every clock trunk net carries the double-width rule, but 148 of the 1,186 have wires on Metal2 or Metal3 further
   than a gcell from their pins, which the detailed router adds. Routing the trunks first and holding them, routing
   them first without holding them, and routing them again in the ECO with everything else held each failed (runs
-  `trunk-1`, `trunk-2`, `route-8`, `trunk-3`). The row stands in `signoff/pending`.
+  `trunk-1`, `trunk-2`, `route-8`, `trunk-3`). Routing them first with Metal2 and Metal3 kept to zones around their
+  pins, holding them, and routing the few left with lower wires again in the ECO kept 1,183 of them on Metal4 and
+  Metal5, but left three open (runs `trunk-4`, `eco-7`), so that is an option of the flow (`TRUNK_PASS=1`), not the
+  default. The row stands in `signoff/pending`.
 
 `signoff run --release` was not run, since the trunk rule is open. The hand-off views are built from this database.
 
@@ -45,7 +48,7 @@ four-state check pass, and the trunk check fails:
 | Capacitance | Liberty limits | no pin over | 99cc0d3 | release-2 |
 | Clock slew at the typical corner | at most 150 ps | 84.6 ps | 99cc0d3 | release-2 |
 | Clock skew at the registers | at most 0.6 ns | 0.582 ns (`clk_core` rising-edge registers and macros, own check); 0.289 ns falling-edge | 99cc0d3 | release-2 |
-| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule; 148 also have Metal2 or Metal3 wires away from pins: **fails** | 99cc0d3 | release-2 |
+| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule; 148 also have Metal2 or Metal3 wires away from pins: **fails** (the `TRUNK_PASS=1` option: 3, which are open, run `eco-7` at a1f3546) | 99cc0d3 | release-2 |
 | Hold cells at macro inputs (finding 9) | none | none of 988 | 99cc0d3 | release-2 |
 | Line and branch coverage | at least 90% | 100% and 100% | 99cc0d3 | release-2 |
 | Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 99cc0d3 | release-2 |
@@ -112,7 +115,14 @@ puts a buffer beside it where there is no larger size, and at a macro output), a
 edited: every other net is held as it was, and a check compares every untouched net's wires with the input
 (`make eco-selftest` breaks each of its checks once). A round whose own extraction still shows a miss is followed by
 a second one on its result. `make signoff` judges the ECO's result, the flow variant `eco` (runs `eco-4` to
-`eco-6`). The ECO's trunk repair (`ECO_REPAIRS` with `trunks`) is an option that did not converge (run `trunk-3`).
+`eco-6`). The ECO's trunk repair (`ECO_REPAIRS` with `trunks`) is an option: it routes the trunk nets with lower
+wires again alone, with Metal2 and Metal3 kept to zones around their pins; on the stock routing it did not converge
+(run `trunk-3`), after the trunk pass it routed the 8 that the pass left clean (run `eco-7`).
+
+`TRUNK_PASS=1` routes the clock trunk nets first and alone after global routing, with Metal2 and Metal3 kept to
+zones around their pins (`flow/trunk_route.tcl`, `flow/trunks.tcl`), holds them through detailed routing
+(`flow/trunk_hold.tcl`) and leaves antenna repair to the ECO; with it, use the ECO's trunk repair too. It is off by
+default, since three trunk nets that the ECO gave antenna diodes came out open (run `eco-7`).
 
 `make signoff` runs the full sign-off command and the project's own checks on that database, which the command does
 not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py` holds the
@@ -126,8 +136,12 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 ## Open items
 
 - The trunk rule (above, and `signoff/pending`): 148 of 1,186 trunk nets have Metal2 or Metal3 wires away from their
-  pins. None of the four ways tried keeps them on Metal4 and Metal5 in a block that routes clean (runs `trunk-1`,
-  `trunk-2`, `route-8`, `trunk-3`); the ECO's trunk repair stays an option that did not converge.
+  pins. None of the five ways tried keeps them on Metal4 and Metal5 in a block that routes clean (runs `trunk-1`,
+  `trunk-2`, `route-8`, `trunk-3`, `trunk-4`). The best, the trunk pass of `TRUNK_PASS=1` with the ECO's trunk
+  repair, left 3 with lower wires (run `eco-7`), but those are the trunks that the ECO's antenna repair gave diodes,
+  and they came out open; the cause of the opens was not found. Antenna repair of the trunks before they are held,
+  in a session of its own after the trunk pass, is the step not yet tried. The same run had one macro output 1%
+  over its capacitance limit (64.7 fF against 64).
 - The designed clock tree (`CLOCK_TREE=designed`, run `tree-1`) cut the hold cells from about 1,380 to 41 and the
   `reg_clk` clock slew to 38 ps, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow
   keeps the tree builder's own tree, with the useful-skew and balancing steps of `flow/clock_balance.tcl`.
