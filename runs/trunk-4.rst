@@ -131,6 +131,12 @@ The trunk pass, the hold through detailed routing and the ECO's trunk repair kee
 a diode on Metal4 and Metal5 (1,183 of 1,186), but the ECO's antenna repair, which the routing step had to hand over
 to it, leaves the trunks that it mends open, so the block is not routed clean. The trunk pass stays an option of the
 flow (``TRUNK_PASS = 1``, commit ``ba0c7ca``), and the default flow is release 2.0's again. What is left is antenna
-repair on the trunks before they are held: mended in the trunk pass's own session and routed again there, the
-router did not converge (27 and then 77 violations after the diodes, in a variant ``t5`` of the step that was taken
-out again); in a session of its own after the trunk pass it was not tried.
+repair on the trunks before they are held, and neither way tried so far works. Mended in the trunk pass's own
+session and routed again there, the router did not converge (27 and then 77 violations after the diodes, in a
+variant ``t5`` of the step that was taken out again). Mended in a session of its own on the result of the flow's
+trunk pass (``flow/trunk_route.tcl`` of part ``d``, run on the same input at 8 threads: 4 trunk nets over the ratio,
+7 diodes; part ``e``, 4 threads) and routed by the trunk pass again in the
+next session, the router stopped in its first iteration: the routed trunks stood over the pins of 57 other cells,
+which it then found without an access point (``DRT-1231``, e.g. ``Pin u_acq/shift_last$_DFF_PN0_/SCD does not have
+access point``). Mending those trunks would need their wires taken off and the other trunks held, as the ECO's trunk
+repair does, and there one trunk took a diode in every pass (``t4eco3``).

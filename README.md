@@ -139,9 +139,10 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
   pins. None of the five ways tried keeps them on Metal4 and Metal5 in a block that routes clean (runs `trunk-1`,
   `trunk-2`, `route-8`, `trunk-3`, `trunk-4`). The best, the trunk pass of `TRUNK_PASS=1` with the ECO's trunk
   repair, left 3 with lower wires (run `eco-7`), but those are the trunks that the ECO's antenna repair gave diodes,
-  and they came out open; the cause of the opens was not found. Antenna repair of the trunks before they are held,
-  in a session of its own after the trunk pass, is the step not yet tried. The same run had one macro output 1%
-  over its capacitance limit (64.7 fF against 64).
+  and they came out open; the cause of the opens was not found. Mending the trunks' antennas before they are held
+  failed both ways tried: in the trunk pass's session the router did not converge, and in a session of its own the
+  next pass found 57 other pins without access under the routed trunks (run `trunk-4`). The same run had one macro
+  output 1% over its capacitance limit (64.7 fF against 64).
 - The designed clock tree (`CLOCK_TREE=designed`, run `tree-1`) cut the hold cells from about 1,380 to 41 and the
   `reg_clk` clock slew to 38 ps, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow
   keeps the tree builder's own tree, with the useful-skew and balancing steps of `flow/clock_balance.tcl`.
