@@ -50,6 +50,7 @@ release-2  see record make signoff, clean +0.074    0.00      +0.065    0       
 release-2c 9e88cf3    make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
 trunk-4    5c4bce0    detailed routing                                                 0                 `trunk-4.rst`_
 eco-7      a1f3546    ECO on trunk-4      +0.080    0.00      +0.057             0                 `trunk-4.rst`_
+release-2d ba0c7ca    make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:

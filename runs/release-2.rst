@@ -33,6 +33,13 @@ library and structure headers. Its sign-off run ended ``SIGNOFF PASS seacoast_cf
 detailed routing 17 min, fill, final report and GDS 3 min, ECO 14.5 min (one round), hand-off views 2 min, sign-off
 8.5 min, own checks 1.5 min.
 
+Second reproduction (run ``release-2d``): ``make signoff`` without ``SIGNOFF_RECORD`` in a clean clone of commit
+``ba0c7ca``, where the trunk pass of run ``trunk-4`` is an option that is off, in one run of 58 min at 8 threads with
+an empty ``HOME``. Its ``4_cts.odb``, ``5_route.odb`` and the ECO's ``6_final.odb`` are again byte-identical to
+those of ``release-2`` (sha1 ``459a0738``, ``d8d414fa`` and ``99718773``). The sign-off command ended ``SIGNOFF PASS
+seacoast_cfw: 30 passed`` (its record check compared the figures with ``runs/signoff.csv`` and passed), and the own
+checks gave the same result (4 passed, clocks failed on the same 148 trunk nets; skew 0.582 ns).
+
 Sign-off
 --------
 

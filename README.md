@@ -13,10 +13,11 @@ the CORDIC lanes and the reduction east of it, the finishing unit along the sout
 array, and the bank registers, write stages and bus stages in the channels between the macro rows. The placed
 database of an earlier run, with cells coloured by unit, is in [runs/place-3.png](runs/place-3.png).
 
-**Release 2.0: the sign-off command ends SIGNOFF PASS, and one own check fails.** Release 2.0 is the commit that
-brings this README. Its design and flow are those of commit `99cc0d3` with the ECO defaults of `3d934bc`, which
-`make signoff` built in a clean checkout with an empty build folder (run `release-2`; the record says which commit
-each step ran at, since the checkout was brought forward during the run). The block that is signed off is the
+**Release 2.0: the sign-off command ends SIGNOFF PASS, and one own check fails.** Release 2.0 was built from the
+design and flow of commit `99cc0d3` with the ECO defaults of `3d934bc` by `make signoff` in a clean checkout with an
+empty build folder (run `release-2`; the record says which commit each step ran at, since the checkout was brought
+forward during the run). This commit builds the same block: `make signoff` on a clean clone of `ba0c7ca`, whose flow
+is this one's, gave byte-identical databases and the same sign-off figures (run `release-2d`). The block that is signed off is the
 timing ECO's result on the routed database. The sign-off command passes all 29 of its checks. Of the project's own
 checks, scan shift, `clk_core` skew (0.582 ns against 0.6), hold cells (988, none at a macro input) and the
 four-state check pass, and the trunk check fails:
@@ -157,6 +158,7 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
   [verification page](doc/verification.rst). The mutation check reads the RTL without its assertions, so the
   assertions that test the clock-gating and macro-enable rules cannot catch mutants there.
 - The hand-off `shift` models were not compared with the block, and the hand-off netlists were not simulated.
-- The release run's checkout was brought forward during the run (run `release-2`). A second clean clone built
-  commit `9e88cf3` in one run (`release-2c`) to byte-identical databases and the same sign-off figures; the commits
-  after it change documents, records and the ECO's guide handling, which was folded without a rebuild.
+- The release run's checkout was brought forward during the run (run `release-2`). Clean clones of commit
+  `9e88cf3` (run `release-2c`) and of commit `ba0c7ca`, which adds the trunk pass as an option that is off (run
+  `release-2d`), each built the block in one run to byte-identical databases and the same sign-off figures; the
+  commits after `ba0c7ca` change records and documents only.
