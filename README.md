@@ -17,8 +17,9 @@ database of an earlier run, with cells coloured by unit, is in [runs/place-3.png
 design and flow of commit `99cc0d3` with the ECO defaults of `3d934bc` by `make signoff` in a clean checkout with an
 empty build folder (run `release-2`; the record says which commit each step ran at, since the checkout was brought
 forward during the run). This commit builds the same block: `make signoff` on a clean clone of `ba0c7ca`, whose flow
-is this one's, gave byte-identical databases and the same sign-off figures (run `release-2d`). The block that is signed off is the
-timing ECO's result on the routed database. The sign-off command passes all 29 of its checks. Of the project's own
+is this one's, gave byte-identical databases and the same sign-off figures (run `release-2d`). The block that is
+signed off is the timing ECO's result on the routed database. The sign-off command passes all 29 of its checks (30
+in `release-2d`, where its record check compared the figures with `runs/signoff.csv`). Of the project's own
 checks, scan shift, `clk_core` skew (0.582 ns against 0.6), hold cells (988, none at a macro input) and the
 four-state check pass, and the trunk check fails:
 
@@ -161,4 +162,4 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 - The release run's checkout was brought forward during the run (run `release-2`). Clean clones of commit
   `9e88cf3` (run `release-2c`) and of commit `ba0c7ca`, which adds the trunk pass as an option that is off (run
   `release-2d`), each built the block in one run to byte-identical databases and the same sign-off figures; the
-  commits after `ba0c7ca` change records and documents only.
+  commits after `ba0c7ca` change records, documents and the wording of the pending row only.
