@@ -105,19 +105,28 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tc
 route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
 
-# With TRUNK_PASS = 1 (flow/config.mk) the clock trunks are routed first, after global routing, and the detailed
-# routing step holds them as special nets (flow/trunk_hold.tcl). Its pin access would crash writing access points
-# back with held nets (dbITerm::setAccessPoint, run trunk-4), so it uses those that the trunk pass stored, and its
-# antenna repair, which would need pin access for the diodes, is left to the ECO's routing rounds. The seed is OR_SEED
-# of flow/config.mk.
-TRUNK_PASS ?= 0
+# With TRUNK_PASS = 1 (flow/config.mk) the clock trunks are routed first, after global routing, in up to
+# TRUNK_PASSES sessions: each one that gives a trunk antenna diodes leaves a pending file, and the next routes every
+# trunk again (flow/trunk_route.tcl). The detailed routing step then holds them as special nets (flow/trunk_hold.tcl).
+# Its pin access would crash writing access points back with held nets (dbITerm::setAccessPoint, run trunk-4, and
+# again with the held nets' pins marked special, run trunk-5), so it uses those that the trunk pass stored, and its
+# antenna repair, which would need pin access for the diodes, is left to the ECO's routing rounds. The seed is
+# OR_SEED of flow/config.mk.
+TRUNK_PASS ?= 1
+TRUNK_PASSES ?= 4
 HELD_ROUTE_ARGS := -or_seed 17 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -no_pin_access
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_setup.tcl flow/antenna_hold.tcl \
 	flow/trunk_route.tcl flow/trunk_hold.tcl flow/trunks.tcl flow/held_wires.tcl
 ifeq ($(TRUNK_PASS),1)
 	$(ORFS) do-5_1_grt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk \
-		TRUNK_INPUT=$(RESULTS)/5_1_grt.odb TRUNK_OUTPUT=$(RESULTS)/5_1_trunk.odb
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_trunk.odb
+	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk$$pass \
+			TRUNK_INPUT=$(RESULTS)/5_1_trunk.odb TRUNK_OUTPUT=$(RESULTS)/5_1_trunk.odb \
+			TRUNK_PENDING=$(CURDIR)/$(RESULTS)/5_1_trunk_pending TRUNK_REROUTE=$$((pass > 1)) \
+			TRUNK_LAST=$$((pass == $(TRUNK_PASSES))) || exit 1; \
+		test -e $(RESULTS)/5_1_trunk_pending || break; \
+	done
 	mv $(RESULTS)/5_1_trunk.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route DETAILED_ROUTE_ARGS="$(HELD_ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -87,14 +87,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-# Clock trunk nets route with the rest by default. With TRUNK_PASS = 1 they are routed first and alone after global
-# routing (flow/trunk_route.tcl, a step of the Makefile's own), with Metal2 and Metal3 kept to zones of
-# TRUNK_PIN_ZONE around their pins and Metal2 kept TRUNK_PIN_GUARD off other nets' pins there, and held while detailed
-# routing routes the rest: 8 of 1,186 trunk nets kept lower wires, against 148, but the ECO's antenna repair then
-# left three trunk nets open (run trunk-4). Routed first on every layer and held, their lower wires took the pin
-# access of neighbouring cells and 170 shorts on Metal2 never cleared (run trunk-2); routed first and not held, 112
-# of them came out open (run route-8). Antenna repair lets go of held nets for its own run.
-export TRUNK_PASS ?= 0
+# Clock trunk nets are routed first and alone after global routing (TRUNK_PASS = 1; flow/trunk_route.tcl, a step of
+# the Makefile's own), with Metal2 and Metal3 kept to zones of TRUNK_PIN_ZONE around their pins and Metal2 kept
+# TRUNK_PIN_GUARD off other nets' pins there; the trunks' antennas are mended there, a pass again after each repair,
+# and the trunks are held while detailed routing routes the rest (run trunk-5). Routed with the rest (TRUNK_PASS = 0),
+# 148 of 1,186 trunk nets kept Metal2 or Metal3 wires away from their pins (run release-2). Routed first on every layer
+# and held, their lower wires took the pin access of neighbouring cells and 170 shorts on Metal2 never cleared (run
+# trunk-2); routed first and not held, 112 of them came out open (run route-8). Antenna repair lets go of held nets
+# for its own run.
+export TRUNK_PASS ?= 1
 export TRUNK_PIN_ZONE = 1.2
 export TRUNK_PIN_GUARD = 0.1
 ifeq ($(TRUNK_PASS),1)

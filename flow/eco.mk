@@ -7,7 +7,12 @@ ECO_VARIANT ?= eco
 # Metal3 kept to zones around their own pins and every other net held. It is meant for the few that the trunk pass
 # of TRUNK_PASS = 1 leaves (8 in run trunk-4, all routed clean); on the stock routing, on Metal4 and Metal5 alone and
 # without those zones, its via stacks had pushed 341 held nets out and the rounds did not converge (run trunk-3).
+# With TRUNK_PASS = 1 it is on by default.
+ifeq ($(TRUNK_PASS),1)
+ECO_REPAIRS ?= limits sizing hold trunks
+else
 ECO_REPAIRS ?= limits sizing hold
+endif
 # Margins on the extracted block. Its port paths read up to 0.08 ns better in the ECO's session than at sign-off,
 # which loads one corner at a time (the port budgets count from a mean clock arrival), so sizing aims 0.1 ns over
 # zero and hold repair keeps that much setup slack on the paths that it delays (runs eco-3a, eco-4). Hold repair needs only
@@ -16,6 +21,9 @@ ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.03
 ECO_MAX_TRANSITION ?= 0.6
+# The SRAM's capacitance limit on its outputs (pF), which its Liberty gives on the bus, where the timer does not read
+# it (flow/eco.tcl, macro_limit_pins).
+export ECO_MACRO_OUTPUT_LIMITS ?= RM_IHPSG13_1P_256x48_c2_bm_bist 0.064
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -56,10 +56,32 @@ proc figures {stage} {
   close $report
 }
 
+# Macro outputs over their capacitance limit, at the slow corner. The macro's Liberty gives the limit on the bus, which
+# sign-off applies to every bit and the timer to none (run trunk-5: A_DOUT[45] of bank 5 at 64.7 fF, with no
+# violation in the ECO's own check), so the ECO checks them itself against ECO_MACRO_OUTPUT_LIMITS (pairs of macro
+# and limit in pF) times scale.
+proc macro_limit_pins {scale} {
+  set scene [sta::find_scene slow]
+  set pins {}
+  foreach {macro limit} $::env(ECO_MACRO_OUTPUT_LIMITS) {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name == $macro"]
+    if {![llength $cells]} {
+      utl::error FLW 912 "ECO_MACRO_OUTPUT_LIMITS names $macro, which no cell of the block is"
+    }
+    foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && [$net capacitance $scene max] > $scale * $limit * 1e-12} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
 proc electrical {stage} {
   set report [open $::timing_report a]
-  puts $report [format "%-48s %d slew, %d capacitance violations" $stage [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  puts $report [format "%-48s %d slew, %d capacitance violations, %d macro outputs over their limit" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [macro_limit_pins 1.0]]]
   close $report
 }
 
@@ -703,6 +725,9 @@ proc limit_pins {} {
       utl::error FLW 962 "unread line in the limit report: $line"
     }
   }
+  foreach pin [macro_limit_pins 0.95] {
+    dict set pins $pin 1
+  }
   return [dict keys $pins]
 }
 
@@ -772,7 +797,8 @@ proc next_size {master} {
   return $best
 }
 
-# Routing the edited nets again moves their loads a little, so the repair aims 5% under the slew limit of the grade.
+# Routing the edited nets again moves their loads a little, so the repair aims 5% under the slew limit of the grade,
+# and 5% under the capacitance limit of macro outputs.
 proc repair_limits {} {
   set block [ord::get_db_block]
   set resized 0
@@ -1211,6 +1237,10 @@ if {[slack fast min] < 0} {
 }
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   lappend open "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+set over [macro_limit_pins 1.0]
+if {[llength $over]} {
+  lappend open "[llength $over] macro outputs over their capacitance limit, e.g. [lindex $over 0]"
 }
 if {$step eq "route"} {
   set file [open $::env(RESULTS_DIR)/eco_open w]

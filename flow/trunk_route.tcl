@@ -4,13 +4,33 @@
 # because the router reads the block once a session: the global routing step reads it for pin access before its
 # repairs add and resize cells, and held in the session that had routed them, the trunks slowed the main pass 50
 # times (run trunk-1).
+# The trunks' antennas are mended here, since the detailed routing step holds the trunks and leaves them alone: a
+# trunk over the antenna ratio gets diodes, and the whole pass runs again in the next session (TRUNK_REROUTE = 1)
+# with every wire taken off first. A session that placed diodes leaves the file TRUNK_PENDING; the last one
+# (TRUNK_LAST = 1) places none.
 source [file join [file dirname [info script]] held_wires.tcl]
 source [file join [file dirname [info script]] trunks.tcl]
+source [file join [file dirname [info script]] antenna_hold.tcl]
 read_db $::env(TRUNK_INPUT)
 set block [ord::get_db_block]
 set trunks [trunk_nets $block]
 if {![llength $trunks]} {
   utl::error FLW 985 "no net carries the trunk rule grade_trunk"
+}
+file delete $::env(TRUNK_PENDING)
+
+# wires of every regular net, taken off before the pass runs again and after antenna repair, which leaves wires from
+# its global routes on the nets that the pass did not route (44,390 in run trunk-5, which the next pass then found in
+# its way: DRT-1231 on 56 pins)
+proc clear_wires {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {$::env(TRUNK_REROUTE)} {
+  clear_wires $block
 }
 
 # every other net gives up its guides for the pass
@@ -66,4 +86,20 @@ foreach {net guides} $waiting {
 set faults [trunk_faults $block]
 utl::info FLW 982 "[llength $trunks] clock trunk nets routed ahead of the rest with $violations router violations,\
   [llength $faults] of them with Metal2 or Metal3 wires further than a gcell from their pins"
+# Only the trunks have detailed wires in this session, so the antenna check sees them alone.
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_1_trunk_antennas.log]
+if {$antennas && !$::env(TRUNK_LAST)} {
+  set before [llength [$block getInsts]]
+  repair_antennas
+  set diodes [expr {[llength [$block getInsts]] - $before}]
+  clear_wires $block
+  utl::info FLW 983 "$antennas clock trunk nets over the antenna ratio, $diodes diodes placed; the pass runs again"
+  set pending [open $::env(TRUNK_PENDING) w]
+  puts $pending "$antennas $diodes"
+  close $pending
+} elseif {$antennas} {
+  utl::warn FLW 919 "$antennas clock trunk nets over the antenna ratio after the last trunk pass"
+} else {
+  utl::info FLW 984 "no clock trunk net over the antenna ratio"
+}
 write_db $::env(TRUNK_OUTPUT)
