@@ -3,11 +3,13 @@ Integration
 
 Seacoast-CFW is delivered as one hard block, ``seacoast_cfw``, with its signals routed on Metal1 to Metal5 and its
 supply pins on TopMetal1. TopMetal2 is left to the chip. The ports and their behaviour are specified in
-:doc:`interface`, and the clocking and floorplan in :doc:`plan`. Figures on this page are those of run
-``release-2``, release 2.0 as built by ``make signoff`` (design and flow of commit ``99cc0d3``, the timing ECO's
-defaults of ``3d934bc``), measured by its sign-off run or by ``make handoff`` on its database, which is the timing
-ECO's result. The sign-off command passes; one of the project's own checks, the trunk rule, fails (see "What is not
-signed off").
+:doc:`interface`, and the clocking and floorplan in :doc:`plan`. The block delivered is release 3.0 (run
+``release-3``), built by ``make signoff`` on a clean checkout of commit ``9d91bfc``; its views are written by ``make
+handoff`` on its database, which is the timing ECO's result. The sign-off command and every one of the project's own
+checks pass (see "What is not signed off"). Figures on this page that name run ``release-2`` come from release 2.0
+(design and flow of commit ``99cc0d3``). Release 3.0 has the same placed and clock-tree database as release 2.0
+(``4_cts.odb`` byte-identical), so pins, supplies, scan chains and the tree are the same; the routes, the ECO's edits
+and the figures taken after routing differ a little.
 
 Outline
 -------
@@ -287,15 +289,15 @@ not a trunk. The block's own trunks are inside the block and already routed.
 What is not signed off
 ----------------------
 
-The sign-off command's run of ``release-2`` ends SIGNOFF PASS: all 29 of its checks pass, with setup at +0.074 ns and
-hold at +0.065 ns, and no pin over a slew or capacitance limit. The project's own trunk check fails: all 1,186 trunk
-nets carry the double-width rule, but 148 of them have wires on Metal2 or Metal3 further than a gcell from their
-pins. This concerns the block's own clock wiring only, and a chip that times the block with the views sees no miss.
-The own skew check passes at 0.582 ns against 0.6 ns.
+The sign-off command's run of ``release-3`` ends SIGNOFF PASS: all 29 of its checks pass, with setup at +0.080 ns and
+hold at +0.064 ns, and no pin over a slew or capacitance limit. The project's own checks pass too: the trunk rule
+(every one of the 1,186 trunk nets on Metal4 and Metal5 at double width away from its pins), ``clk_core`` skew at
+0.583 ns against 0.6 ns, scan shift, hold cells (988, none at a macro input) and the four-state check.
 
 The views reproduce the sign-off figures: read without the database, the netlist, the slow parasitics and the
-``func`` constraints give +0.074 ns of setup, no pin over the transition limit and none over the capacitance limit
-(``views_func_slow_1p08V_125C.txt``).
+``func`` constraints give +0.080 ns of setup, no pin over the transition limit and none over the capacitance limit
+(``views_func_slow_1p08V_125C.txt``, ``release-3``). That count is the timer's, which does not read the SRAM's
+capacitance limit on its output bus; the sign-off command does.
 
 The views themselves are not judged by the sign-off command. The abstract is held to the database only by
 ``scripts/check_lef.py`` (pin names, directions, shapes, sides and layers, the obstructions, and no uncovered shape on

@@ -353,29 +353,30 @@ an option of the flow (``CLOCK_TREE = designed``): it cut the hold cells to 41 b
 regions (run ``tree-1``), so the tree builder's tree is the default.
 
 Clock trunk nets are the clock nets that drive a clock buffer or clock gate. The grade gives them the double-width
-rule and Metal4 and Metal5, and the flow's detailed routing routes them with every other net. The router leaves short
-Metal2 and Metal3 wires on about an eighth of them, further than a gcell from their pins, so the block does not meet
-the trunk rule: it reads a layer below its lowest routing layer as one to use on its tracks, not as a bar, so
-neither their route guides nor the routing layers keep it off Metal3 where a Metal3 track joins two pins (run
-``trunk-4``).
-
-With ``TRUNK_PASS = 1`` the flow draws them in three steps instead:
+rule and Metal4 and Metal5. Routed with every other net, the router leaves short Metal2 and Metal3 wires on about an
+eighth of them, further than a gcell from their pins (148 of 1,186 in run ``release-2``): it reads a layer below its
+lowest routing layer as one to use on its tracks, not as a bar, so neither their route guides nor the routing layers
+keep it off Metal3 where a Metal3 track joins two pins (run ``trunk-4``). The flow therefore draws them in three
+steps (``TRUNK_PASS = 1``, the default):
 
 - After global routing, a step of its own (``flow/trunk_route.tcl``) routes the trunk nets alone while Metal2 and
   Metal3 are blocked everywhere but in zones of 1.2 um around the trunks' pins, and Metal2 is kept 0.1 um off every
-  other net's pin inside those zones (``flow/trunks.tcl``). The trunks reach Metal4 by via stacks at their pins. A few
-  come out with a lower wire where another trunk's pin zone lies on their way (8 of 1,186 in run ``trunk-4``).
+  other net's pin inside those zones (``flow/trunks.tcl``). The trunks reach Metal4 by via stacks at their pins. A
+  trunk over the antenna ratio gets diodes, and the pass runs again in a new session with every wire taken off, until
+  no trunk is over the ratio (three sessions in run ``trunk-5``). A few trunks come out with a lower wire where another
+  trunk's pin zone lies on their way (9 of 1,186 in run ``trunk-5``).
 - Detailed routing holds the trunks as drawn (``flow/trunk_hold.tcl``) and routes every other net around them. It
-  uses the access points that the trunk pass stored, and leaves antenna repair to the ECO.
+  uses the access points that the trunk pass stored, since its own pin access crashes with held nets, and so leaves
+  the other nets' antennas to the ECO.
 - The timing ECO's trunk repair (``ECO_REPAIRS`` with ``trunks``) routes the trunk nets that still have lower wires
-  again, alone and under the keep-out of their own pins, with every other net held. The ECO then mends antennas; a
-  trunk net that gets a diode is routed again with the other edited nets.
+  again, alone and under the keep-out of their own pins, with every other net held. The ECO then mends the antennas
+  of the other nets.
 
-That kept 1,183 of the 1,186 trunk nets on Metal4 and Metal5, but the three trunks that the ECO's antenna repair gave
-diodes came out open (run ``eco-7``), so the option is off by default. Three earlier ways were dropped: routed first
-on every layer and held, the trunks' lower wires took the pin access of neighbouring cells and left 170 shorts (run
-``trunk-2``); routed first and not held, 112 of them came out open (run ``route-8``); routed again by the ECO on
-Metal4 and Metal5 alone, the nets that their via stacks pushed out could not route around them (run ``trunk-3``).
+Three earlier ways were dropped: routed first on every layer and held, the trunks' lower wires took the pin access of
+neighbouring cells and left 170 shorts (run ``trunk-2``); routed first and not held, 112 of them came out open (run
+``route-8``); routed again by the ECO on Metal4 and Metal5 alone, the nets that their via stacks pushed out could not
+route around them (run ``trunk-3``). With the trunks' antennas left to the ECO, the three trunks that got diodes there
+came out open (run ``eco-7``). ``TRUNK_PASS = 0`` routes the trunks with the rest, as release 2.0 did.
 The designed tree of ``flow/clock_tree.tcl`` has fewer and longer trunk nets, but its skew is not met (run
 ``tree-1``).
 
@@ -390,7 +391,9 @@ detailed routes (run ``gap-1``; on the block of run ``release-2`` the largest ga
 database then passes the incremental timing ECO of ``flow/eco.tcl``, whose result is the block that is signed off: it
 extracts the block as sign-off does, sizes cells on setup paths to 0.1 ns over zero, repairs hold to 0.03 ns while
 the ports' own nets are held, sizes up the drivers of nets over a slew or capacitance limit (a buffer beside the
-driver where there is no larger size, or for a macro output), and routes only the nets that it edited, with every
+driver where there is no larger size, or for a macro output; the SRAM's output limit, which its Liberty gives on the
+bus where the timer does not read it, is checked by the ECO itself, run ``trunk-5``), and routes only the nets that it
+edited, with every
 other wire held and checked unchanged. Antennas found after its routing are mended, and the nets of the
 diodes route in a session of their own. Where its own extraction of the result
 still shows a setup, hold or limit miss, a second round runs on its result.

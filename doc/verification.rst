@@ -176,12 +176,12 @@ takes its functional branch.
 Netlists
 --------
 
-On the routed block of release 2.0 (run ``release-2``) the sign-off command ran the bench on the synthesized and the
-final netlists from random and all-ones starts (24 of 24 items), proved the final netlist equal to the synthesized
-one, and compared it with the RTL, where 482 of 18,895 compare points rest on 20,000 random cycles (64 runs, no
-difference) because synthesis merged or removed the registers listed under ``[[retimed]]``. ``scripts/scan_shift.py`` shifted a random pattern through all nine
-chains of the final netlist in Icarus, with the kit's cell models and a unit delay on their flip-flops, and its
-self-test breaks two chains and mis-wires a third.
+On the routed block of release 3.0 (run ``release-3``) the sign-off command ran the bench on the synthesized and the
+final netlists from random and all-ones starts (24 of 24 items), proved the final netlist equal to the synthesized one,
+and compared it with the RTL, where 481 of 18,895 compare points (482 in run ``release-2``) rest on 20,000 random cycles
+(64 runs, no difference) because synthesis merged or removed the registers listed under ``[[retimed]]``.
+``scripts/scan_shift.py`` shifted a random pattern through all nine chains of the final netlist in Icarus, with the
+kit's cell models and a unit delay on their flip-flops, and its self-test breaks two chains and mis-wires a third.
 
 Not covered
 -----------

@@ -6,7 +6,7 @@ the grade's derates and the clock uncertainties in force, and hold at the fast c
 parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` and later the sign-off
 command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict;
 from ``route-3`` on the sign-off command's main decks found nothing, and its extra-rule decks were left out.
-``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``release-2``, whose database is
+``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``release-3``, whose database is
 the final one. Area is standard-cell area including scan flip-flops, taps and buffers (and, after routing, fill cells),
 without the macros (566,799 um2). A figure left out was not measured in that run.
 
@@ -51,6 +51,10 @@ release-2c 9e88cf3    make signoff, clean +0.074    0.00      +0.065    0       
 trunk-4    5c4bce0    detailed routing                                                 0                 `trunk-4.rst`_
 eco-7      a1f3546    ECO on trunk-4      +0.080    0.00      +0.057             0                 `trunk-4.rst`_
 release-2d ba0c7ca    make signoff, clean +0.074    0.00      +0.065    0        0     871,549     `release-2.rst`_
+trunk-5    see record detailed routing                                                 0                 `trunk-5.rst`_
+eco-8      see record ECO, full sign-off  +0.080    0.00      +0.064             0     871,590     `trunk-5.rst`_
+eco-9      9d91bfc    ECO on trunk-5      +0.080    0.00      +0.064                               `trunk-5.rst`_
+release-3  9d91bfc    make signoff, clean +0.080    0.00      +0.064    0        0     871,663     `release-3.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -98,3 +102,5 @@ names them.
 .. _route-8.rst: route-8.rst
 .. _release-2.rst: release-2.rst
 .. _trunk-4.rst: trunk-4.rst
+.. _trunk-5.rst: trunk-5.rst
+.. _release-3.rst: release-3.rst

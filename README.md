@@ -6,63 +6,54 @@ weights each beamformed pixel by its phase coherence factor and its sign coheren
 `seacoast_cfw`, on IHP SG13G2 at 133 MHz (7.518 ns) at the long-life grade: a 4% aging derate on top of 5% OCV, a
 maximum transition of 0.6 ns, and clock trunks at double width on Metal4 and Metal5.
 
-![Routed block](runs/release-2.png)
+![Routed block](runs/release-3.png)
 
-The picture is the routed block of release 2.0 (run `release-2`): acquisition and filter west of the macro array,
+The picture is the routed block of release 3.0 (run `release-3`): acquisition and filter west of the macro array,
 the CORDIC lanes and the reduction east of it, the finishing unit along the south edge, the index unit north of the
 array, and the bank registers, write stages and bus stages in the channels between the macro rows. The placed
 database of an earlier run, with cells coloured by unit, is in [runs/place-3.png](runs/place-3.png).
 
-**Release 2.0: the sign-off command ends SIGNOFF PASS, and one own check fails.** Release 2.0 was built from the
-design and flow of commit `99cc0d3` with the ECO defaults of `3d934bc` by `make signoff` in a clean checkout with an
-empty build folder (run `release-2`; the record says which commit each step ran at, since the checkout was brought
-forward during the run). This commit builds the same block: `make signoff` on a clean clone of `ba0c7ca`, whose flow
-is this one's, gave byte-identical databases and the same sign-off figures (run `release-2d`). The block that is
-signed off is the timing ECO's result on the routed database. The sign-off command passes all 29 of its checks (30
-in `release-2d`, where its record check compared the figures with `runs/signoff.csv`). Of the project's own
-checks, scan shift, `clk_core` skew (0.582 ns against 0.6), hold cells (988, none at a macro input) and the
-four-state check pass, and the trunk check fails:
-
-- Every clock trunk net carries the double-width rule, but 148 of the 1,186 have wires on Metal2 or Metal3 further
-  than a gcell from their pins, which the detailed router adds. Routing the trunks first and holding them, routing
-  them first without holding them, and routing them again in the ECO with everything else held each failed (runs
-  `trunk-1`, `trunk-2`, `route-8`, `trunk-3`). Routing them first with Metal2 and Metal3 kept to zones around their
-  pins, holding them, and routing the few left with lower wires again in the ECO kept 1,183 of them on Metal4 and
-  Metal5, but left three open (runs `trunk-4`, `eco-7`), so that is an option of the flow (`TRUNK_PASS=1`), not the
-  default. The row stands in `signoff/pending`.
-
-`signoff run --release` was not run, since the trunk rule is open. The hand-off views are built from this database.
+**Release 3.0: the sign-off command ends SIGNOFF PASS, and every one of the project's own checks passes.** Release
+3.0 was built by `make signoff` on a clean clone of commit `9d91bfc` with an empty build folder and an empty `HOME`,
+in one run of 79 minutes at 8 threads (run `release-3`). The block that is signed off is the timing ECO's result on
+the routed database. The sign-off command passes all 29 of its checks, and the own checks pass: scan shift,
+`clk_core` skew (0.583 ns against 0.6), the clock trunk rule (all 1,186 trunk nets on Metal4 and Metal5 at double
+width away from their pins), hold cells (988, none at a macro input) and the four-state check. Its placed and
+clock-tree database is release 2.0's, byte for byte; what changed is the routing of the clock trunks, which are now
+routed first under a Metal2 and Metal3 keep-out with their antennas mended there, and held while the rest routes
+(runs `trunk-4`, `trunk-5`). `signoff/pending` is empty.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Commit | Run |
 |---|---|---|---|---|
-| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.074 ns (`pix_ready` to `pix_data[27]`) | 99cc0d3 | release-2 |
-| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.845 ns | 99cc0d3 | release-2 |
-| Hold, every corner and mode | slack not negative | +0.065 ns (fast) | 99cc0d3 | release-2 |
-| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 99cc0d3 | release-2 |
-| Latency, last index to pixel | at most 30 cycles | 29 cycles | 99cc0d3 | release-2 |
-| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 99cc0d3 | release-2 |
-| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 99cc0d3 | release-2 |
-| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 57.8% final | 99cc0d3 | release-2 |
-| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 55.9%, banks 44.6 to 45.0% | 99cc0d3 | release-2 |
-| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 99cc0d3 | release-2 |
-| Capacitance | Liberty limits | no pin over | 99cc0d3 | release-2 |
-| Clock slew at the typical corner | at most 150 ps | 84.6 ps | 99cc0d3 | release-2 |
-| Clock skew at the registers | at most 0.6 ns | 0.582 ns (`clk_core` rising-edge registers and macros, own check); 0.289 ns falling-edge | 99cc0d3 | release-2 |
-| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule; 148 also have Metal2 or Metal3 wires away from pins: **fails** (the `TRUNK_PASS=1` option: 3, which are open, run `eco-7` at a1f3546) | 99cc0d3 | release-2 |
-| Hold cells at macro inputs (finding 9) | none | none of 988 | 99cc0d3 | release-2 |
-| Line and branch coverage | at least 90% | 100% and 100% | 99cc0d3 | release-2 |
-| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 99cc0d3 | release-2 |
-| IR drop | at most 3% | 0.18% (2.1 mV), static, fed at every TopMetal1 supply pin | 99cc0d3 | release-2 |
-| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 99cc0d3 | release-2 |
-| Antennas | no violation | none | 99cc0d3 | release-2 |
-| Power | (recorded) | 68.3 mW at 7.518 ns on the workload's activity | 99cc0d3 | release-2 |
-| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 99cc0d3 | release-2 |
+| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.080 ns (`u_finish/gain_times[1][5]` to `u_finish/pcf[10]`) | 9d91bfc | release-3 |
+| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.855 ns | 9d91bfc | release-3 |
+| Hold, every corner and mode | slack not negative | +0.064 ns (fast) | 9d91bfc | release-3 |
+| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 9d91bfc | release-3 |
+| Latency, last index to pixel | at most 30 cycles | 29 cycles | 9d91bfc | release-3 |
+| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 9d91bfc | release-3 |
+| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 9d91bfc | release-3 |
+| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 57.8% final | 9d91bfc | release-3 |
+| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 55.9%, banks 44.6 to 45.0% | 9d91bfc | release-3 |
+| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 9d91bfc | release-3 |
+| Capacitance | Liberty limits | no pin over | 9d91bfc | release-3 |
+| Clock slew at the typical corner | at most 150 ps | 94.5 ps | 9d91bfc | release-3 |
+| Clock skew at the registers | at most 0.6 ns | 0.583 ns (`clk_core` rising-edge registers and macros, own check); 0.289 ns falling-edge | 9d91bfc | release-3 |
+| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule, and none has a Metal2 or Metal3 wire further than a gcell from its pins: passes (148 in release 2.0, run `release-2`) | 9d91bfc | release-3 |
+| Hold cells at macro inputs (finding 9) | none | none of 988 | 9d91bfc | release-3 |
+| Line and branch coverage | at least 90% | 100% and 100% | 9d91bfc | release-3 |
+| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 9d91bfc | release-3 |
+| IR drop | at most 3% | 0.18% (2.1 mV), static, fed at every TopMetal1 supply pin | 9d91bfc | release-3 |
+| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 9d91bfc | release-3 |
+| Antennas | no violation | none | 9d91bfc | release-3 |
+| Power | (recorded) | 68.3 mW at 7.518 ns on the workload's activity | 9d91bfc | release-3 |
+| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 9d91bfc | release-3 |
 
-The figures of run `release-2` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
-own checks in the same `make signoff`. The maximum transition on core nets is judged by the sign-off command's slew
-check (`electrical`) at every corner in both modes, and its figure is in that check's report.
+The figures of run `release-3` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
+own checks in the same `make signoff` (record `runs/release-3.rst`). The maximum transition on core nets is judged
+by the sign-off command's slew check (`electrical`) at every corner in both modes, and its figure is in that check's
+report. Synthesis, placement and the clock tree are those of release 2.0 (run `release-2`), byte for byte.
 
 ## Hand-off
 
@@ -115,16 +106,19 @@ Every estimate of the flow uses the platform's layer values with values fitted t
 hold to 0.03 ns with the ports' own nets held, sizes up the driver of every net over a slew or capacitance limit (or
 puts a buffer beside it where there is no larger size, and at a macro output), and routes only the nets that it
 edited: every other net is held as it was, and a check compares every untouched net's wires with the input
-(`make eco-selftest` breaks each of its checks once). A round whose own extraction still shows a miss is followed by
-a second one on its result. `make signoff` judges the ECO's result, the flow variant `eco` (runs `eco-4` to
-`eco-6`). The ECO's trunk repair (`ECO_REPAIRS` with `trunks`) is an option: it routes the trunk nets with lower
-wires again alone, with Metal2 and Metal3 kept to zones around their pins; on the stock routing it did not converge
-(run `trunk-3`), after the trunk pass it routed the 8 that the pass left clean (run `eco-7`).
+(`make eco-selftest` breaks each of its checks once). The SRAM's output capacitance limit, which its Liberty gives
+on the bus where the timer does not read it, is checked by the ECO itself (`ECO_MACRO_OUTPUT_LIMITS`, run
+`trunk-5`). A round whose own extraction still shows a miss is followed by a second one on its result. `make
+signoff` judges the ECO's result, the flow variant `eco` (runs `eco-4` to `eco-6`, `eco-9`). Its trunk repair
+(`ECO_REPAIRS` with `trunks`, on with the trunk pass) routes the few trunk nets that the trunk pass left with lower
+wires again alone, with Metal2 and Metal3 kept to zones around their own pins and every other net held (9 in run
+`release-3`).
 
-`TRUNK_PASS=1` routes the clock trunk nets first and alone after global routing, with Metal2 and Metal3 kept to
-zones around their pins (`flow/trunk_route.tcl`, `flow/trunks.tcl`), holds them through detailed routing
-(`flow/trunk_hold.tcl`) and leaves antenna repair to the ECO; with it, use the ECO's trunk repair too. It is off by
-default, since three trunk nets that the ECO gave antenna diodes came out open (run `eco-7`).
+The clock trunk nets are routed first and alone after global routing (`TRUNK_PASS=1`, the default), with Metal2 and
+Metal3 kept to zones around their pins (`flow/trunk_route.tcl`, `flow/trunks.tcl`). A trunk over the antenna ratio
+gets diodes there, and the pass runs again in a new session (up to `TRUNK_PASSES`, 4; three in `release-3`). The
+trunks are then held through detailed routing (`flow/trunk_hold.tcl`), whose antenna repair for the other nets is
+left to the ECO. `TRUNK_PASS=0` routes the trunks with the rest, as release 2.0 did (148 of 1,186 with lower wires).
 
 `make signoff` runs the full sign-off command and the project's own checks on that database, which the command does
 not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py` holds the
@@ -137,29 +131,24 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 
 ## Open items
 
-- The trunk rule (above, and `signoff/pending`): 148 of 1,186 trunk nets have Metal2 or Metal3 wires away from their
-  pins. None of the five ways tried keeps them on Metal4 and Metal5 in a block that routes clean (runs `trunk-1`,
-  `trunk-2`, `route-8`, `trunk-3`, `trunk-4`). The best, the trunk pass of `TRUNK_PASS=1` with the ECO's trunk
-  repair, left 3 with lower wires (run `eco-7`), but those are the trunks that the ECO's antenna repair gave diodes,
-  and they came out open; the cause of the opens was not found. Mending the trunks' antennas before they are held
-  failed both ways tried: in the trunk pass's session the router did not converge, and in a session of its own the
-  next pass found 57 other pins without access under the routed trunks (run `trunk-4`). The same run had one macro
-  output 1% over its capacitance limit (64.7 fF against 64).
+- The clock trunk rule passes since release 3.0, after five ways that did not (runs `trunk-1`, `trunk-2`, `route-8`,
+  `trunk-3`, `trunk-4`). The detailed routing step still cannot run its own pin access with held nets (it stops on
+  signal 11 writing access points back, also with the held nets' pins marked special, run `trunk-5`), so it keeps the
+  trunk pass's access points and leaves the other nets' antennas to the ECO. Holding the nets in a scratch session read
+  from DEF and splicing the wires back (the sign-off command's notes on closing, section "ECOs") was not tried.
 - The designed clock tree (`CLOCK_TREE=designed`, run `tree-1`) cut the hold cells from about 1,380 to 41 and the
   `reg_clk` clock slew to 38 ps, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow
   keeps the tree builder's own tree, with the useful-skew and balancing steps of `flow/clock_balance.tcl`.
-- The own skew is 0.582 ns against its limit of 0.6 ns (0.450 ns in release 1.0).
-- Sign-off's setup in `func` is 0.035 ns below the ECO's own figure on the worst path, a port path: the ECO's session
-  loads both corners, where the port budgets count from another reference register than in sign-off's one-corner
-  sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`).
+- The own skew is 0.583 ns against its limit of 0.6 ns (0.450 ns in release 1.0).
+- In release 2.0 sign-off's setup in `func` was 0.035 ns below the ECO's own figure on the worst path, a port path:
+  the ECO's session loads both corners, where the port budgets count from another reference register than in
+  sign-off's one-corner sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`). In release
+  3.0 the two agree (+0.080 ns), on a path inside the finishing unit.
 - DRC runs the kit's main decks. Its extra-rule decks are left out, as a release run leaves them out for a block of
   this size; one of them had no result after 89 minutes on one thread (run `route-2`), and the other five found
   nothing there.
 - Mutants 5, 99 and 101 survive; none changes the ports, and the reasons are given on the
   [verification page](doc/verification.rst). The mutation check reads the RTL without its assertions, so the
   assertions that test the clock-gating and macro-enable rules cannot catch mutants there.
-- The hand-off `shift` models were not compared with the block, and the hand-off netlists were not simulated.
-- The release run's checkout was brought forward during the run (run `release-2`). Clean clones of commit
-  `9e88cf3` (run `release-2c`) and of commit `ba0c7ca`, which adds the trunk pass as an option that is off (run
-  `release-2d`), each built the block in one run to byte-identical databases and the same sign-off figures; the
-  commits after `ba0c7ca` change records, documents and the wording of the pending row only.
+- The hand-off `shift` models were not compared with the block, and the hand-off netlists were not simulated. The
+  views' own capacitance count (`views_*.txt`) is the timer's, which does not read the SRAM's bus-level output limit.
