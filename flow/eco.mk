@@ -100,7 +100,7 @@ eco-check:
 
 # The checks must fail on a copy of the input with one net's wires removed, a second net's wires altered and one
 # cell moved onto another, with only the first net listed as edited, on a router report with one violation, and on
-# constraints whose clock uncertainty no path can meet.
+# constraints whose clock uncertainty no path can meet, and with a macro output limit of 1 fF.
 eco-selftest:
 	mkdir -p $(ECO_SELFTEST)
 	printf '%s\n' "read_db $(ECO_INPUT)" "set block [ord::get_db_block]" \
@@ -120,13 +120,15 @@ eco-selftest:
 	! $(ECO_ORFS) FLOW_VARIANT=$(ECO_SELFTEST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check \
 		ECO_STEP=check ECO_ODB=$(ECO_SELFTEST)/broken.odb ECO_DRC_REPORT=$(ECO_SELFTEST)/short_drc.rpt \
 		ECO_NETS=$(ECO_SELFTEST)/nets.txt ECO_INPUT=$(ECO_INPUT) \
-		FLOW_SDC=$(CURDIR)/$(ECO_SELFTEST)/tight.sdc > $(ECO_SELFTEST)/check.log 2>&1
+		FLOW_SDC=$(CURDIR)/$(ECO_SELFTEST)/tight.sdc ECO_MACRO_OUTPUT_LIMITS="RM_IHPSG13_1P_256x48_c2_bm_bist 0.001" \
+		> $(ECO_SELFTEST)/check.log 2>&1
 	grep -q "FAIL broken.odb has unrouted nets" $(ECO_SELFTEST)/check.log
 	grep -q "FAIL the router report counts 1 violations" $(ECO_SELFTEST)/check.log
 	grep -q "FAIL placement is not legal" $(ECO_SELFTEST)/check.log
 	grep -q "FAIL 1 nets that the ECO did not edit have changed wires" $(ECO_SELFTEST)/check.log
 	grep -q "FAIL setup slack .* at the slow corner" $(ECO_SELFTEST)/check.log
 	grep -q "FAIL hold slack .* at the fast corner" $(ECO_SELFTEST)/check.log
+	grep -q "FAIL [0-9]* macro outputs over their capacitance limit" $(ECO_SELFTEST)/check.log
 	rm -f $(ECO_SELFTEST)/broken.odb
 
 # The flow's estimates of long and medium nets against the sign-off extraction at the slow corner, with a fit of

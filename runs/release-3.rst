@@ -82,3 +82,14 @@ The project's own checks in the same run::
 with ``clk_core`` rising-edge skew 0.583 ns (falling edge 0.289 ns), the trunk rule ``PASS (detailed routes)``,
 988 hold cells with none at a macro input, and 9 scan chains shifting in 1,361 cycles. The hand-off views read
 without the database give +0.080 ns of setup at the slow corner in ``func`` (``views_func_slow_1p08V_125C.txt``).
+
+Release bars
+------------
+
+``signoff run signoff/seacoast_cfw.toml -D variant=eco --release -j 8`` then ran on the same build folder, with its
+own output folder, in 9 minutes, and ended::
+
+    SIGNOFF PASS seacoast_cfw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check compared the figures with the ``runs/signoff.csv`` that ``release-3`` had written (19 of 19). The
+kit's extra-rule decks were not run: ``the kit's extra rules were not run: this is a release of over 10,000 cells``.

@@ -88,6 +88,12 @@ that check fails as it should::
 
     FAIL 1 macro outputs over their capacitance limit, e.g. u_store/g_bank[5].u_sram/u_macro/A_DOUT[45]
 
+``make eco-selftest`` now also gives the check a limit of 1 fF and expects it to fail; on the routed database of run
+``release-3`` (commit ``b2111e0`` and the self-test's change) every one of its expected failures came, the new one
+as::
+
+    FAIL 384 macro outputs over their capacitance limit, e.g. u_store/g_bank[0].u_sram/u_macro/A_DOUT[24]
+
 Run ``eco-9`` is the ECO of commit ``9d91bfc`` on the same routed database (variant ``t6eco2``, 6 threads). Its
 limit repair found 66 pins against 63 in ``eco-8``, two macro outputs over the limit among them, and put 10 buffers
 beside drivers against 7; the rest took the same course::

@@ -21,7 +21,8 @@ the routed database. The sign-off command passes all 29 of its checks, and the o
 width away from their pins), hold cells (988, none at a macro input) and the four-state check. Its placed and
 clock-tree database is release 2.0's, byte for byte; what changed is the routing of the clock trunks, which are now
 routed first under a Metal2 and Metal3 keep-out with their antennas mended there, and held while the rest routes
-(runs `trunk-4`, `trunk-5`). `signoff/pending` is empty.
+(runs `trunk-4`, `trunk-5`). `signoff/pending` is empty, and `signoff run --release` on the same database ends
+SIGNOFF PASS with 30 checks passed (record `runs/release-3.rst`).
 
 ## Targets and measured results
 
