@@ -97,9 +97,19 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/resize_done.tcl flow/pl
 cts: place
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
 
+# The designed tree (CLOCK_TREE = designed, flow/clock_tree.tcl) has a tree step of its own in place of the stock
+# one, whose inverter cloning and tree builder would rebuild its levels. CLOCK_TREE = builder keeps the stock step
+# with the balance steps of flow/clock_balance.tcl, as release 3.0 built it.
+CLOCK_TREE ?= designed
+export CLOCK_TREE
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/post_cts.tcl flow/clock_balance.tcl constraints/grade.tcl \
-	flow/clock_tree.tcl
+	flow/clock_tree.tcl flow/clock_step.tcl
+ifeq ($(CLOCK_TREE),designed)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_step.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
+else
 	$(ORFS) do-cts
+endif
 
 # global and detailed routing, antenna repair and fill cells
 route: cts

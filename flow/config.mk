@@ -69,14 +69,10 @@ export ENABLE_DPO = 0
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
-# The builder's own tree is the default. CLOCK_TREE = designed builds the trunk and region drivers of
-# flow/clock_tree.tcl first (run tree-1).
-export CLOCK_TREE ?= builder
-ifeq ($(CLOCK_TREE),designed)
-  export CTS_BUF_DISTANCE = 50
-else
-  export CTS_BUF_DISTANCE = 100
-endif
+# The designed tree of flow/clock_tree.tcl is the default, built in a tree step of its own (Makefile). CLOCK_TREE =
+# builder keeps the stock step, with the tree builder's tree and the balance steps of release 3.0.
+export CLOCK_TREE ?= designed
+export CTS_BUF_DISTANCE = 100
 # The flow repairs hold to this margin on its estimates. With the fitted layer values, extraction read the hold slack
 # of the worst endpoints at most 0.06 ns below the global-route estimate, and 99% of them within 0.02 ns (run
 # gap-1, on the routed database of release-1); 0.02 ns more covers the step from global to detailed routes. With the

@@ -4,12 +4,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# branch latencies
-set ::balance_steps [expr {$::env(CLOCK_TREE) eq "designed" ? "region" : "gate leaf skew"}]
-if {[info exists ::env(CLOCK_BALANCE)]} {
-  set ::balance_steps $::env(CLOCK_BALANCE)
+# branch latencies of the builder's tree
+if {$::env(CLOCK_TREE) ne "designed"} {
+  set ::balance_steps "gate leaf skew"
+  if {[info exists ::env(CLOCK_BALANCE)]} {
+    set ::balance_steps $::env(CLOCK_BALANCE)
+  }
+  source [file join [file dirname [info script]] clock_balance.tcl]
 }
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 # clock trunks at the grade's width, on Metal4 and Metal5
 source $::env(GRADE_TCL)
