@@ -73,7 +73,11 @@ def run_openroad(script, folder, name):
     if result.returncode == 124:
         raise CheckError(f"openroad timed out after {SECONDS} s (log in {log})")
     if result.returncode != 0:
-        raise CheckError(f"openroad stopped with status {result.returncode} (log in {log})")
+        lines = log.read_text(errors="replace").splitlines()
+        errors = [line for line in lines if line.startswith("[ERROR")]
+        errors = errors or [line for line in lines if line.startswith("Error")]
+        cause = f": {errors[-1]}" if errors else ""
+        raise CheckError(f"openroad stopped with status {result.returncode}{cause} (log in {log})")
 
 
 def read_records(path, fields):
@@ -111,10 +115,133 @@ puts $out "parasitics\t$mode"
 """
 
 
+# The timer takes the SPEF of another block without a word, so the design name is compared before it is read.
+EXTRACTION_TCL = r"""
+set block [ord::get_db_block]
+set file [open $spef]
+set design ""
+for {set number 0} {$number < 40 && [gets $file line] >= 0} {incr number} {
+  if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} {
+    break
+  }
+}
+close $file
+if {$design ne [$block getName]} {
+  error "$spef is the extraction of \"$design\", not of [$block getName]"
+}
+read_spef $spef
+puts $out "parasitics\textraction"
+
+# annotation
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets $net 1
+}
+
+proc driver_class {name} {
+  upvar clock_nets clock_nets
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } else {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "$name of the annotation report is neither a pin nor a port"
+    }
+    set net [[sta::sta_to_db_port $port] getNet]
+  }
+  if {$net eq "NULL"} {
+    return open
+  }
+  if {[dict exists $clock_nets $net]} {
+    return clock
+  }
+  return signal
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+foreach line [split [string trimright $annotation "\n"] "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> drivers section]} {
+    set section [lindex $section 0]
+    puts $out "annotation\t$section\t$drivers"
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+    puts $out [join [list driver $section [driver_class $driver] $driver] "\t"]
+  } elseif {$section eq "partially" && [regexp {^  (\S+)$} $line -> load]} {
+    puts $out "load\t$load"
+  } else {
+    error "unexpected line in the annotation report: $line"
+  }
+}
+"""
+
+PARASITIC_FIELDS = {"parasitics": 1, "annotation": 2, "driver": 3, "load": 1}
+
+
+def shown(path):
+    try:
+        return str(path.relative_to(ROOT))
+    except ValueError:
+        return str(path)
+
+
+def parasitics_tcl(spef):
+    if spef is None:
+        return f"set rc {{{wire_rc()}}}\n" + ESTIMATE_TCL
+    if not spef.is_file():
+        raise CheckError(f"no SPEF {shown(spef)}")
+    return f"set spef {{{spef}}}\n" + EXTRACTION_TCL
+
+
+# A driver whose net has no parasitics fails the check, on a clock net or not. Outputs without a net (the unused Q_N
+# of a register, a dummy load of the tree builder) have nothing to extract and are only counted.
+def read_parasitics(records, spef, log):
+    if len(records["parasitics"]) != 1:
+        raise CheckError("the session names no parasitics")
+    mode = records["parasitics"][0][0]
+    if spef is None:
+        return f"{mode} parasitics", []
+    name = shown(spef)
+    counts = {section: int(count) for section, count in records["annotation"]}
+    if mode != "extraction" or sorted(counts) != ["partially", "unannotated"] or len(records["annotation"]) != 2:
+        raise CheckError(f"the annotation report of {name} could not be read")
+    drivers = {}
+    for section, kind, pin in records["driver"]:
+        drivers.setdefault(section, {}).setdefault(kind, []).append(pin)
+    for section, count in counts.items():
+        listed = sum(len(pins) for pins in drivers.get(section, {}).values())
+        if listed != count:
+            raise CheckError(f"the annotation report of {name} lists {listed} {section} unannotated drivers "
+                             f"instead of {count}")
+
+    problems = []
+    warnings = [line for line in log.read_text(errors="replace").splitlines()
+                if line.startswith("[WARNING STA-") and spef.name in line]
+    if warnings:
+        problems.append(f"warnings reading it: {len(warnings)}, first {warnings[0]}")
+    missing = drivers.get("unannotated", {})
+    for kind, label in (("clock", "clock nets"), ("signal", "other nets")):
+        pins = sorted(missing.get(kind, []))
+        if pins:
+            more = f" and {len(pins) - LISTED} more" if len(pins) > LISTED else ""
+            problems.append(f"{label} without parasitics: {len(pins)}, driven from {', '.join(pins[:LISTED])}{more}")
+    partial = sorted(pin for pins in drivers.get("partially", {}).values() for pin in pins)
+    if partial:
+        problems.append(f"nets with loads left out: {len(partial)}, e.g. the one from {partial[0]}")
+    if problems:
+        raise CheckError(f"the sign-off extraction {name} does not cover the database ({'; '.join(problems)})")
+    notes = []
+    open_pins = sorted(missing.get("open", []))
+    if open_pins:
+        notes.append(f"{len(open_pins)} driver pins without a net carry no parasitics, e.g. {open_pins[0]}")
+    return f"sign-off extraction {name}", notes
+
+
 # skew
 
-SKEW_TCL = ESTIMATE_TCL + r"""
-
+SKEW_TCL = r"""
 foreach name [list $core_clock $register_clock] {
   set clock [sta::find_clock $name]
   if {$clock eq "NULL" || ![$clock is_propagated]} {
@@ -184,7 +311,7 @@ puts $out "done\t$count"
 close $out
 """
 
-SKEW_FIELDS = {"parasitics": 1, "sink": 6, "noedge": 1, "idle": 1}
+SKEW_FIELDS = dict(PARASITIC_FIELDS, sink=6, noedge=1, idle=1)
 
 
 class Group:
@@ -194,23 +321,22 @@ class Group:
         self.latest = max(sinks, key=lambda sink: sink["late"])
         self.earliest = min(sinks, key=lambda sink: sink["late"])
         self.spread = self.latest["late"] - self.earliest["late"]
+        self.mean = sum(sink["late"] for sink in sinks) / len(sinks)
         self.early_spread = max(sink["early"] for sink in sinks) - min(sink["early"] for sink in sinks)
 
 
-def measure_skew(database, folder):
+def measure_skew(database, folder, spef=None):
     out = folder / "skew.txt"
     out.unlink(missing_ok=True)
-    header = session(database, out) + (f"set rc {{{wire_rc()}}}\n"
-                                       f"set core_clock {CORE_CLOCK}\nset register_clock {REGISTER_CLOCK}\n")
-    run_openroad(header + SKEW_TCL, folder, "skew")
+    header = session(database, out) + f"set core_clock {CORE_CLOCK}\nset register_clock {REGISTER_CLOCK}\n"
+    run_openroad(header + parasitics_tcl(spef) + SKEW_TCL, folder, "skew")
     records, count = read_records(out, SKEW_FIELDS)
-    if len(records["parasitics"]) != 1:
-        raise CheckError(f"{out} names no parasitics")
+    parasitics, notes = read_parasitics(records, spef, folder / "skew.log")
     sinks = []
     for clock, source, kind, late, early, pin in records["sink"]:
         sinks.append({"clock": clock, "source": source, "kind": kind, "late": float(late), "early": float(early),
                       "pin": pin})
-    return {"parasitics": records["parasitics"][0][0], "sinks": sinks, "count": count,
+    return {"parasitics": parasitics, "notes": notes, "sinks": sinks, "count": count,
             "noedge": [row[0] for row in records["noedge"]], "idle": [row[0] for row in records["idle"]]}
 
 
@@ -234,8 +360,10 @@ def skew_groups(sinks):
 def judge_skew(measured):
     failures = []
     sinks = measured["sinks"]
-    print(f"skew: {measured['count']} register and macro clock pins, {measured['parasitics']} parasitics, "
+    print(f"skew: {measured['count']} register and macro clock pins, {measured['parasitics']}, "
           f"late arrivals from the source edge, slow corner")
+    for note in measured["notes"]:
+        print(f"  note: {note}")
     for pin in measured["noedge"]:
         failures.append(f"no active clock edge found at {pin}")
     if measured["idle"]:
@@ -259,16 +387,17 @@ def judge_skew(measured):
               f"(early {group.early_spread:.3f} ns) {verdict}".rstrip())
         print(f"    min {group.earliest['late']:.3f} ns at {group.earliest['pin']}")
         print(f"    max {group.latest['late']:.3f} ns at {group.latest['pin']}")
+        print(f"    mean {group.mean:.3f} ns")
     print(f"skew: {'FAIL' if failures else 'PASS'} (limit {SKEW_LIMIT_NS} ns per clock edge)")
     for failure in failures:
         print(f"  FAIL {failure}")
     return failures, groups
 
 
-def check_skew(database, folder):
+def check_skew(database, folder, spef=None):
     started = time.monotonic()
     try:
-        failures, _ = judge_skew(measure_skew(database, folder))
+        failures, _ = judge_skew(measure_skew(database, folder, spef))
     except CheckError as error:
         print(f"skew: FAIL, the check could not run: {error}")
         failures = [str(error)]
@@ -278,7 +407,7 @@ def check_skew(database, folder):
 
 # clock paths of the worst setup paths
 
-PATHS_TCL = ESTIMATE_TCL + r"""
+PATHS_TCL = r"""
 report_checks -path_delay max -path_group $core_clock -group_path_count $count -endpoint_path_count 1 \
   -format full_clock_expanded -digits 3 > $report
 puts $out "done\t$count"
@@ -333,17 +462,18 @@ def parse_paths(text):
     return paths
 
 
-def report_paths(database, folder):
+def report_paths(database, folder, spef=None):
     started = time.monotonic()
     out = folder / "paths.txt"
     report = folder / "paths.rpt"
     for path in (out, report):
         path.unlink(missing_ok=True)
-    header = session(database, out) + (f"set rc {{{wire_rc()}}}\nset core_clock {CORE_CLOCK}\n"
-                                       f"set count {PATH_COUNT}\nset report {{{report}}}\n")
+    header = session(database, out) + (f"set core_clock {CORE_CLOCK}\nset count {PATH_COUNT}\n"
+                                       f"set report {{{report}}}\n")
     try:
-        run_openroad(header + PATHS_TCL, folder, "paths")
-        records, count = read_records(out, {"parasitics": 1})
+        run_openroad(header + parasitics_tcl(spef) + PATHS_TCL, folder, "paths")
+        records, count = read_records(out, PARASITIC_FIELDS)
+        parasitics, notes = read_parasitics(records, spef, folder / "paths.log")
         if not report.is_file():
             raise CheckError(f"openroad wrote no {report}")
         paths = parse_paths(report.read_text())
@@ -352,8 +482,10 @@ def report_paths(database, folder):
     except CheckError as error:
         print(f"paths: FAIL, the report could not run: {error}")
         return [str(error)]
-    print(f"paths: the {count} worst setup paths of {CORE_CLOCK}, {records['parasitics'][0][0]} parasitics, slow "
-          f"corner; latencies from the source edge, and the clock path below the last shared pin (information)")
+    print(f"paths: the {count} worst setup paths of {CORE_CLOCK}, {parasitics}, slow corner; latencies from the "
+          f"source edge, and the clock path below the last shared pin (information)")
+    for note in notes:
+        print(f"  note: {note}")
     print(f"  {'slack':>7} {'launch':>7} {'capture':>7} {'uncommon':>17} {'crpr':>6}  path, shared down to")
     for path in paths:
         print(f"  {path['slack']:7.3f} {path['launch']:7.3f} {path['capture']:7.3f} "
@@ -979,13 +1111,119 @@ def selftest_paths(database, folder):
     return results
 
 
-def selftest(cts_database, routed_database, folder):
+def spef_pin(name, names):
+    instance, _, pin = name.rpartition(":")
+    instance = names.get(instance, instance)
+    return f"{instance}/{pin}".replace("\\", "")
+
+
+def without_net(source, target, sink):
+    names = {}
+    section = None
+    block = []
+    dropped = None
+    with open(source, errors="replace") as reading, open(target, "w") as writing:
+        for line in reading:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                section = "net"
+            elif section == "names" and line.strip():
+                fields = line.split()
+                if len(fields) == 2 and fields[0][1:].isdigit():
+                    names[fields[0]] = fields[1]
+                else:
+                    section = None
+            if section != "net":
+                writing.write(line)
+                continue
+            block.append(line)
+            if line.startswith("*END"):
+                connected = [spef_pin(fields[1], names) for fields in (text.split() for text in block)
+                             if fields[0] == "*I" and fields[2] == "I"]
+                if dropped is None and sink.replace("\\", "") in connected:
+                    dropped = names.get(block[0].split()[1], block[0].split()[1])
+                else:
+                    writing.writelines(block)
+                block = []
+                section = None
+        writing.writelines(block)
+    if dropped is None:
+        raise CheckError(f"{shown(source)} holds no net to {sink}")
+    return dropped
+
+
+def other_design(source, target):
+    renamed = False
+    with open(source, errors="replace") as reading, open(target, "w") as writing:
+        for line in reading:
+            if not renamed and line.startswith("*DESIGN "):
+                line = '*DESIGN "other_block"\n'
+                renamed = True
+            writing.write(line)
+    if not renamed:
+        raise CheckError(f"{shown(source)} has no *DESIGN line")
+
+
+def truncated(source, target):
+    remaining = source.stat().st_size // 2
+    with open(source, "rb") as reading, open(target, "wb") as writing:
+        while remaining:
+            chunk = reading.read(min(remaining, 1 << 24))
+            writing.write(chunk)
+            remaining -= len(chunk)
+
+
+# The skew must be measured on a SPEF that covers the database and refused on one that is missing, cut short, of
+# another design or without one clock net.
+def selftest_extraction(database, spef, folder):
+    print(f"extraction self-test on {database} with {shown(spef)}")
+    baseline = measure_skew(database, folder / "extraction_baseline", spef)
+    _, groups = judge_skew(baseline)
+    if "rising" not in groups:
+        raise CheckError(f"no rising-edge sink of {CORE_CLOCK} to cut from its net")
+    sink = groups["rising"].latest["pin"]
+    results = []
+    expect(results, baseline["parasitics"] == f"sign-off extraction {shown(spef)}",
+           "the unaltered extraction is read with every net annotated")
+
+    folder.mkdir(parents=True, exist_ok=True)
+    missing = folder / "missing.spef"
+    missing.unlink(missing_ok=True)
+    cut = folder / "truncated.spef"
+    truncated(spef, cut)
+    renamed = folder / "other_design.spef"
+    other_design(spef, renamed)
+    stripped = folder / "without_clock_net.spef"
+    net = without_net(spef, stripped, sink)
+    print(f"  {cut.name} holds the first half of the file, {renamed.name} names the design other_block, "
+          f"{stripped.name} leaves out {net} to {sink}")
+    cases = (
+        (missing, "no SPEF", "a missing SPEF"),
+        (cut, cut.name, "a truncated SPEF"),
+        (renamed, '"other_block", not of', "the SPEF of another design"),
+        (stripped, "clock nets without parasitics: 1,", f"a SPEF without {net}"),
+    )
+    for path, reason, label in cases:
+        failures = check_skew(database, folder / f"extraction_{path.stem}", path)
+        expect(results, any(reason in failure for failure in failures), f"{label} fails the skew check")
+    for path in (cut, renamed, stripped):
+        path.unlink()
+    return results
+
+
+def selftest(cts_database, routed_database, folder, extraction=None):
     started = time.monotonic()
     results = []
     results += selftest_paths(cts_database, folder)
-    for name, test, database in (("skew", selftest_skew, cts_database), ("trunk", selftest_trunks, routed_database)):
+    tests = [("skew", selftest_skew, (cts_database,)), ("trunk", selftest_trunks, (routed_database,))]
+    if extraction:
+        tests.append(("extraction", selftest_extraction, extraction))
+    else:
+        print("extraction self-test: not run, no --spef given")
+    for name, test, inputs in tests:
         try:
-            results += test(database, folder)
+            results += test(*inputs, folder)
         except CheckError as error:
             print(f"  WRONG  the {name} self-test could not run: {error}")
             results.append((False, str(error)))
@@ -1000,6 +1238,10 @@ def main():
     parser.add_argument("--odb", type=Path, default=RESULTS / "4_cts.odb")
     parser.add_argument("--routed-odb", type=Path, default=RESULTS / "5_1_grt.odb",
                         help="globally routed database for the trunk self-test")
+    parser.add_argument("--spef", type=Path,
+                        help="sign-off extraction of the database, read in place of the estimated parasitics")
+    parser.add_argument("--extracted-odb", type=Path,
+                        help="database that --spef was extracted from, for the extraction self-test")
     parser.add_argument("--check", choices=("skew", "trunk", "paths", "both"), default="both")
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--selftest", action="store_true")
@@ -1008,13 +1250,18 @@ def main():
     database = ROOT / args.odb
     folder = ROOT / args.out
     run_folder = folder / database.stem
+    spef = ROOT / args.spef if args.spef else None
     if args.selftest:
         routed = ROOT / args.routed_odb
-        for path in (database, routed):
+        extracted = ROOT / args.extracted_odb if args.extracted_odb else None
+        if spef and not extracted:
+            print("self-test: FAIL, --spef needs --extracted-odb, the database it was extracted from")
+            return 1
+        for path in (database, routed) + ((extracted, spef) if spef else ()):
             if not path.is_file():
-                print(f"self-test: FAIL, no database {path}")
+                print(f"self-test: FAIL, no file {path}")
                 return 1
-        return 1 if selftest(database, routed, folder / "selftest") else 0
+        return 1 if selftest(database, routed, folder / "selftest", (extracted, spef) if spef else None) else 0
 
     if not database.is_file():
         print(f"FAIL no database {database}")
@@ -1022,11 +1269,11 @@ def main():
     print(f"database {database}")
     failures = []
     if args.check in ("skew", "both"):
-        failures += check_skew(database, run_folder)
+        failures += check_skew(database, run_folder, spef)
     if args.check in ("trunk", "both"):
         failures += check_trunks(database, run_folder)
     if args.check == "paths":
-        failures += report_paths(database, run_folder)
+        failures += report_paths(database, run_folder, spef)
     return 1 if failures else 0
 
 
