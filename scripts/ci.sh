@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Every step runs even when an earlier one fails, and the last line counts them. With the argument signoff the
 # steps are the full sign-off run and the project's own checks on the final database of the flow variant
-# SIGNOFF_VARIANT (base by default), and SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv.
+# SIGNOFF_VARIANT (base by default), and SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv. The clock skew
+# is timed on the slow-corner SPEF that make handoff wrote for that variant.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,7 +56,8 @@ if [ "${1:-ci}" = "signoff" ]; then
   final=build/flow/results/ihp-sg13g2/seacoast_cfw/$variant/6_final.odb
   step signoff signoff run signoff/seacoast_cfw.toml -D variant="$variant" -j "$jobs" --out "$out/signoff" ${SIGNOFF_RECORD:+--record}
   step scan-shift python3 scripts/scan_shift.py "$final" --out "$out/scan"
-  step clocks python3 scripts/clock_checks.py --odb "$final" --out "$out/clocks"
+  step clocks python3 scripts/clock_checks.py --odb "$final" \
+    --spef "build/handoff/$variant/seacoast_cfw_slow_1p08V_125C.spef" --out "$out/clocks"
   step hold-cells python3 scripts/hold_cells.py "$final"
   step xcheck scripts/xcheck.sh "$out/xcheck"
 else

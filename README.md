@@ -125,7 +125,9 @@ left to the ECO. `TRUNK_PASS=0` routes the trunks with the rest, as release 2.0 
 not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py` holds the
 `clk_core` skew at the registers and macros to 0.6 ns and every clock trunk net to Metal4 and Metal5 at double width,
 `scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and `scripts/xcheck.sh` is the
-four-state reset check. Each has a `--selftest` that breaks its input and expects a failure. `CLOCK_TREE=designed`
+four-state reset check. Each has a `--selftest` that breaks its input and expects a failure. The skew is timed on the
+slow-corner SPEF of `make handoff` (`--spef`), and a SPEF that leaves any driven net without parasitics fails the
+check. Without `--spef`, on the earlier databases, it is timed on estimated parasitics. `CLOCK_TREE=designed`
 builds the designed trunk and region tree of `flow/clock_tree.tcl` instead of the tree builder's own (run `tree-1`).
 
 Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by default).
