@@ -980,6 +980,11 @@ proc route {name style} {
   }
   set metal4 [$tech findLayer Metal4]
   set metal5 [$tech findLayer Metal5]
+
+  # A routed database holds the trunk pass's wires, and the test wire takes their place.
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath [$tech findLayer Metal1] ROUTED
