@@ -28,9 +28,15 @@ cap_scale_fast_1p32V_m40C = 0.88
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(patsubst $(call mode_of,$(1))_%,%,$(1))
 
-# arcs compared between the model and the routed block: clock and port
-COMPARE_INPUTS = clk_core smp_data[0] clk_core idx_data[0] reg_clk cfg_wdata[0] clk_core bus_in_data[0]
-COMPARE_OUTPUTS = clk_core smp_ready clk_core pix_data[0] clk_core pix_valid reg_clk cfg_ack clk_core bus_out_data[0]
+# arcs compared between each mode's model and the routed block, as clock and port, and the level of test_mode and
+# scan_en in that mode
+compare_inputs_func = clk_core smp_data[0] clk_core idx_data[0] reg_clk cfg_wdata[0] clk_core bus_in_data[0]
+compare_outputs_func = clk_core smp_ready clk_core pix_data[0] clk_core pix_valid reg_clk cfg_ack \
+	clk_core bus_out_data[0]
+compare_controls_func = 0
+compare_inputs_shift = clk_core scan_in[0] clk_core scan_in[4] reg_clk scan_in[8]
+compare_outputs_shift = clk_core scan_out[0] clk_core scan_out[4] reg_clk scan_out[8]
+compare_controls_shift = 1
 
 HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
@@ -38,7 +44,8 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(D
 	$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach library,. _early.,\
 		$(HANDOFF)/$(DESIGN)_$(mode)_$(corner)$(library)lib))) \
 	$(HANDOFF)/grade.tcl
-HANDOFF_REPORTS = $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/compare_func_$(corner).txt) \
+HANDOFF_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),\
+		$(HANDOFF)/compare_$(mode)_$(corner).txt)) \
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/views_$(mode)_$(corner).txt))
 
 .PHONY: handoff handoff-views check-lef check-lef-selftest
@@ -140,24 +147,28 @@ $(HANDOFF)/$(DESIGN)_%_early.lib: $(HANDOFF_WORK)/%_late.lib $(HANDOFF_WORK)/%_e
 	$(HANDOFF_PYTHON) scripts/handoff/finish_liberty.py --lib $< --early $(HANDOFF_WORK)/$*_early.lib \
 		--sdc $(HANDOFF_WORK)/$*_resolved.sdc --odb $(HANDOFF_ODB) --out $@ $(call handoff_log,liberty_$*_early)
 
-# a few arcs of each functional model against the routed block at the same corner
-$(HANDOFF_WORK)/compare_%_block.tsv: $(HANDOFF)/$(DESIGN)_%.spef scripts/handoff/compare.tcl constraints/grade.tcl
-	HANDOFF_SIDE=flat HANDOFF_LIBS="$(libs_$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$< \
-		HANDOFF_INPUTS="$(COMPARE_INPUTS)" HANDOFF_OUTPUTS="$(COMPARE_OUTPUTS)" HANDOFF_ARCS=$@ \
+# a few arcs of each model against the routed block in the same mode and at the same corner
+compare_run = HANDOFF_INPUTS="$(compare_inputs_$(call mode_of,$*))" \
+	HANDOFF_OUTPUTS="$(compare_outputs_$(call mode_of,$*))" HANDOFF_TEST_CONTROLS=$(compare_controls_$(call mode_of,$*)) \
+	HANDOFF_ARCS=$@
+
+$(HANDOFF_WORK)/compare_%_block.tsv: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+		scripts/handoff/compare.tcl constraints/grade.tcl | $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	HANDOFF_SIDE=flat HANDOFF_LIBS="$(libs_$(call corner_of,$*))" HANDOFF_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(call corner_of,$*).spef $(compare_run) \
 		$(HANDOFF_OPENROAD) scripts/handoff/compare.tcl $(call handoff_log,compare_$*_block)
 
-$(HANDOFF_WORK)/compare_%_model.tsv: $(HANDOFF)/$(DESIGN)_func_%.lib $(HANDOFF)/$(DESIGN)_func_%_early.lib \
-		$(HANDOFF)/$(DESIGN).v scripts/handoff/compare.tcl constraints/grade.tcl
-	HANDOFF_SIDE=model HANDOFF_LIBS="$(firstword $(libs_$*))" HANDOFF_MODEL=$< \
-		HANDOFF_EARLY_MODEL=$(HANDOFF)/$(DESIGN)_func_$*_early.lib HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v \
-		HANDOFF_TOP=$(HANDOFF_WORK)/compare_$*_top.v HANDOFF_INPUTS="$(COMPARE_INPUTS)" \
-		HANDOFF_OUTPUTS="$(COMPARE_OUTPUTS)" HANDOFF_ARCS=$@ \
+$(HANDOFF_WORK)/compare_%_model.tsv: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%_early.lib \
+		$(HANDOFF)/$(DESIGN).v scripts/handoff/compare.tcl constraints/grade.tcl | $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	HANDOFF_SIDE=model HANDOFF_LIBS="$(firstword $(libs_$(call corner_of,$*)))" HANDOFF_MODEL=$< \
+		HANDOFF_EARLY_MODEL=$(HANDOFF)/$(DESIGN)_$*_early.lib HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v \
+		HANDOFF_TOP=$(HANDOFF_WORK)/compare_$*_top.v $(compare_run) \
 		sta -no_init -no_splash -exit scripts/handoff/compare.tcl $(call handoff_log,compare_$*_model)
 
-$(HANDOFF)/compare_func_%.txt: $(HANDOFF_WORK)/compare_%_block.tsv $(HANDOFF_WORK)/compare_%_model.tsv \
+$(HANDOFF)/compare_%.txt: $(HANDOFF_WORK)/compare_%_block.tsv $(HANDOFF_WORK)/compare_%_model.tsv \
 		scripts/handoff/compare.py
 	python3 scripts/handoff/compare.py --block $< --model $(HANDOFF_WORK)/compare_$*_model.tsv \
-		--title "func, $*" --out $@
+		--title "$(call mode_of,$*), $(call corner_of,$*)" --out $@
 
 # timing of the netlist, parasitics and constraints as integration reads them, without the database
 $(HANDOFF)/views_%.txt: $(HANDOFF)/$(DESIGN).v \

@@ -37,7 +37,7 @@ if {$side eq "flat"} {
 create_clock -name clk_core -period 100 [get_ports clk_core]
 create_clock -name reg_clk -period 100 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis $::env(HANDOFF_TEST_CONTROLS) [get_ports {test_mode scan_en}]
 source constraints/grade.tcl
 if {$side ne "flat"} {
   # the model carries the grade already
@@ -47,30 +47,70 @@ if {$side ne "flat"} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# get_ports only warns on a name that matches nothing
+proc port {side name} {
+  set ports [get_ports -quiet $name]
+  if {![llength $ports]} {
+    error "$side: no port $name"
+  }
+  return $ports
+}
+
 # A path end lives only until the next search, so its slack is taken at once.
-proc worst_slack {side args} {
+proc worst_slack {args} {
   set paths [find_timing_paths {*}$args]
   if {![llength $paths]} {
-    error "$side: no path $args"
+    return {}
   }
   set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
   report_checks {*}$args
   return $slack
 }
 
+# Every arc is taken on the clock edge that its registers use, with the port's delay on that edge as well, so that
+# a whole period lies between launch and capture. The first register of each clk_core chain takes the falling edge.
+set edges {rise {} fall { (falling edge)}}
 set out [open $::env(HANDOFF_ARCS) w]
 foreach {clock port} $::env(HANDOFF_INPUTS) {
-  set_input_delay 0 -clock $clock [get_ports $port]
-  set setup [expr {100 - [worst_slack $side -from [get_ports $port] -path_delay max]}]
-  set hold [expr {-[worst_slack $side -from [get_ports $port] -path_delay min]}]
-  puts $out "$port\tsetup\t[format %.3f $setup]"
-  puts $out "$port\thold\t[format %.3f $hold]"
+  set found 0
+  foreach {edge label} $edges {
+    set_input_delay 0 -clock $clock {*}[expr {$edge eq "fall" ? "-clock_fall" : ""}] [port $side $port]
+    set capture [list -from [port $side $port] -${edge}_to [get_clocks $clock]]
+    set setup [worst_slack {*}$capture -path_delay max]
+    if {$setup eq ""} {
+      continue
+    }
+    set hold [worst_slack {*}$capture -path_delay min]
+    if {$hold eq ""} {
+      error "$side: $port has a setup check on the $edge edge of $clock and no hold check"
+    }
+    puts $out "$port\tsetup$label\t[format %.3f [expr {100 - $setup}]]"
+    puts $out "$port\thold$label\t[format %.3f [expr {-$hold}]]"
+    incr found
+  }
+  if {!$found} {
+    error "$side: no path from $port to $clock"
+  }
 }
 foreach {clock port} $::env(HANDOFF_OUTPUTS) {
-  set_output_delay 0 -clock $clock [get_ports $port]
-  set late [expr {100 - [worst_slack $side -to [get_ports $port] -path_delay max]}]
-  set early [worst_slack $side -to [get_ports $port] -path_delay min]
-  puts $out "$port\tclock to output, max\t[format %.3f $late]"
-  puts $out "$port\tclock to output, min\t[format %.3f $early]"
+  set found 0
+  foreach {edge label} $edges {
+    set_output_delay 0 -clock $clock {*}[expr {$edge eq "fall" ? "-clock_fall" : ""}] [port $side $port]
+    set launch [list -${edge}_from [get_clocks $clock] -to [port $side $port]]
+    set late [worst_slack {*}$launch -path_delay max]
+    if {$late eq ""} {
+      continue
+    }
+    set early [worst_slack {*}$launch -path_delay min]
+    if {$early eq ""} {
+      error "$side: $port has a late path from the $edge edge of $clock and no early one"
+    }
+    puts $out "$port\tclock to output, max$label\t[format %.3f [expr {100 - $late}]]"
+    puts $out "$port\tclock to output, min$label\t[format %.3f $early]"
+    incr found
+  }
+  if {!$found} {
+    error "$side: no path from $clock to $port"
+  }
 }
 close $out
