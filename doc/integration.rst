@@ -218,8 +218,8 @@ pins by the mean arrival above.
 ``make check-lef`` runs the abstract's check alone and ``make check-lef-selftest`` shows it failing on a copy with one
 pin moved to the other side, one moved to another layer, one left out, and one with TopMetal2 obstructed. The build
 also writes two kinds of report next to the views. ``views_MODE_CORNER.txt`` is the timing of the netlist, parasitics
-and constraints read without the database, and ``compare_func_CORNER.txt`` holds a few arcs of the model against the
-routed block.
+and constraints read without the database, and ``compare_MODE_CORNER.txt`` holds a few arcs of each model against the
+routed block in the same mode.
 
 Timing models
 -------------
@@ -274,6 +274,24 @@ times are up to 0.10 ns late, and at ``smp_ready`` 0.14 ns late at the fast corn
 which is optimistic for a hold check in the chip: ``write_timing_model`` keeps the latest path to each output, and where
 several paths of different length reach one output the early library gives the early delay of the longest.
 
+In ``shift`` the arcs are those of the scan ports of chains 0 and 4 on ``clk_core`` and of chain 8 on ``reg_clk``,
+taken in the same way with ``test_mode`` and ``scan_en`` at 1. The first registers of the ``clk_core`` chains take the
+falling edge, so the arcs of ``scan_in[0]`` and ``scan_in[4]`` are taken against the falling edge of ``clk_core``, with
+the data launched on that edge too. The largest differences, model minus block, were measured on the block of release
+3.0 and will be measured again on the next release:
+
+==================================== ============================= =============================
+Arcs in ``shift``                    Largest difference, slow (ns) Largest difference, fast (ns)
+==================================== ============================= =============================
+``scan_in`` setup                    -0.020                        -0.016
+``scan_in`` hold                     +0.022                        +0.018
+``scan_out`` clock to output, late   +0.045                        +0.028
+``scan_out`` clock to output, early  +0.040                        +0.025
+==================================== ============================= =============================
+
+The input arcs of ``scan_in[8]`` agree within 0.008 ns. As in ``func``, the early clock-to-output times of the model
+are late, which is optimistic for a hold check in the chip.
+
 The grade in a chip flow
 ------------------------
 
@@ -301,7 +319,7 @@ capacitance limit on its output bus; the sign-off command does.
 
 The views themselves are not judged by the sign-off command. The abstract is held to the database only by
 ``scripts/check_lef.py`` (pin names, directions, shapes, sides and layers, the obstructions, and no uncovered shape on
-TopMetal1 or TopMetal2). The models are compared with the block only on the arcs above, in ``func``. The ``shift``
-models were not compared, and there is no model at the typical corner. The models' setup and hold arcs are single
-values that do not follow the slew at the chip's pin. The netlists written here were not simulated. The
-sign-off command simulates a netlist that it writes itself from the same database.
+TopMetal1 or TopMetal2). The models are compared with the block only on the arcs above, and there is no model at the
+typical corner. The models' setup and hold arcs are single values that do not follow the slew at the chip's pin. The
+netlists written here were not simulated. The sign-off command simulates a netlist that it writes itself from the same
+database.

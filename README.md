@@ -151,5 +151,5 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 - Mutants 5, 99 and 101 survive; none changes the ports, and the reasons are given on the
   [verification page](doc/verification.rst). The mutation check reads the RTL without its assertions, so the
   assertions that test the clock-gating and macro-enable rules cannot catch mutants there.
-- The hand-off `shift` models were not compared with the block, and the hand-off netlists were not simulated. The
-  views' own capacitance count (`views_*.txt`) is the timer's, which does not read the SRAM's bus-level output limit.
+- The hand-off netlists were not simulated. The views' own capacitance count (`views_*.txt`) is the timer's, which
+  does not read the SRAM's bus-level output limit.
