@@ -55,6 +55,7 @@ trunk-5    see record detailed routing                                          
 eco-8      see record ECO, full sign-off  +0.080    0.00      +0.064             0     871,590     `trunk-5.rst`_
 eco-9      9d91bfc    ECO on trunk-5      +0.080    0.00      +0.064                               `trunk-5.rst`_
 release-3  9d91bfc    make signoff, clean +0.080    0.00      +0.064    0        0     871,663     `release-3.rst`_
+skew-1     2fb0d4a    skew on extraction                                                           `skew-1.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -104,3 +105,4 @@ names them.
 .. _trunk-4.rst: trunk-4.rst
 .. _trunk-5.rst: trunk-5.rst
 .. _release-3.rst: release-3.rst
+.. _skew-1.rst: skew-1.rst

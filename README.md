@@ -142,7 +142,9 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 - The designed clock tree (`CLOCK_TREE=designed`, run `tree-1`) cut the hold cells from about 1,380 to 41 and the
   `reg_clk` clock slew to 38 ps, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow
   keeps the tree builder's own tree, with the useful-skew and balancing steps of `flow/clock_balance.tcl`.
-- The own skew is 0.583 ns against its limit of 0.6 ns (0.450 ns in release 1.0).
+- The own skew of release 3.0 is 0.583 ns on global-route estimates (0.450 ns in release 1.0) and 0.604 ns on the
+  sign-off extraction, which the check now reads, over its limit of 0.6 ns at the clock pin of SRAM bank 6 alone
+  (run `skew-1`). `make signoff` fails its clock step on that database until the tree is balanced again.
 - In release 2.0 sign-off's setup in `func` was 0.035 ns below the ECO's own figure on the worst path, a port path:
   the ECO's session loads both corners, where the port budgets count from another reference register than in
   sign-off's one-corner sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`). In release
