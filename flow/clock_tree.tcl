@@ -97,17 +97,21 @@ proc clock_sinks {port} {
 
 # Items are {payload x y}. They are cut across the longer side of their extent into as few groups of at most
 # capacity as possible, with the group sizes as equal as the count allows.
+proc along_longer_side {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+}
+
 proc bisect {items capacity} {
   set count [llength $items]
   set groups [expr {($count + $capacity - 1) / $capacity}]
   if {$groups <= 1} {
     return [list $items]
   }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set sorted [along_longer_side $items]
   set low_groups [expr {$groups / 2}]
   set cut [expr {int(round(double($count) * $low_groups / $groups))}]
   return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $capacity] [bisect [lrange $sorted $cut end] $capacity]]
@@ -211,11 +215,7 @@ proc cut_leaves {items capacity} {
   if {[llength $items] <= 1 || ([llength $items] <= $capacity && [leaf_load $items] <= $::tree_leaf_load)} {
     return [list $items]
   }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set sorted [along_longer_side $items]
   set cut [expr {[llength $items] / 2}]
   return [concat [cut_leaves [lrange $sorted 0 [expr {$cut - 1}]] $capacity] \
     [cut_leaves [lrange $sorted $cut end] $capacity]]
