@@ -9,7 +9,9 @@ handoff`` on its database, which is the timing ECO's result. The sign-off comman
 checks pass (see "What is not signed off"). Figures on this page that name run ``release-2`` come from release 2.0
 (design and flow of commit ``99cc0d3``). Release 3.0 has the same placed and clock-tree database as release 2.0
 (``4_cts.odb`` byte-identical), so pins, supplies, scan chains and the tree are the same; the routes, the ECO's edits
-and the figures taken after routing differ a little.
+and the figures taken after routing differ a little. The default flow of later commits builds the designed clock tree
+instead, whose skew is not met (run ``route-10``), so its views are not delivered and the figures on this page stay
+release 3.0's.
 
 Outline
 -------

@@ -269,13 +269,10 @@ each ``clk_core`` chain holds the write registers of one bank and starts at its 
 pin, since that first register has half the shift period from the pin. In ``shift`` the clock gates are open and
 ``test_mode`` bypasses the reset synchronizers.
 
-The tree builder gives each clock gate's branch and each macro its own estimate of insertion delay, and in run
-``route-2`` the gated registers came out 0.2 to 0.4 ns ahead of the ungated ones. After the tree is built, each
-early branch is delayed at its head by clock buffers: first each gate's branch to the mean latency of the ungated
-registers, then each leaf buffer, gate and macro to the latency that the latest quarter of them reach, within 0.05
-ns. Only the register and macro clock pins of a leaf move, so falling-edge registers and lower branches keep their
-latency. The skew target of 0.6 ns at the rising-edge registers and macros then keeps about 0.3 ns for routing and
-extraction.
+The clock gates are copied by the clock tree, one copy for each leaf of at most six registers (see "Clock tree and
+routing"), so that gated and free registers of one place share the tree down to their branch buffer. Every copy has
+the gate's enable and test enable. The skew limit of 0.6 ns at the rising-edge registers and macros is judged on the
+sign-off extraction.
 
 ``clk_core`` may have a high time of 45% to 55% of its period, which moves its falling edge by up to 0.376 ns. The
 rise-to-fall and fall-to-rise paths of ``clk_core`` carry this as extra uncertainty on top of the 0.225 ns for setup
@@ -333,9 +330,8 @@ the pins of their macros. The bus runs through channel C on Metal3 and Metal5, w
 the width and stage two at about three quarters, but west of the lane band. The two copies of the write stage sit at
 the middle of channels A and B over the gap between the macro columns.
 
-``clk_core`` enters at the middle of the south edge. In the designed tree its trunk climbs on Metal4 through the
-gap between the macro columns and branches on Metal5 along channel C, with Metal4 spines in the west and east bands;
-the default flow builds the tree builder's tree instead (see "Clock tree and routing"). The scan inputs of the
+``clk_core`` enters at the middle of the south edge, and its root buffer there feeds four hubs, one in each quarter
+of the core (see "Clock tree and routing"). The scan inputs of the
 ``clk_core`` chains stand over the column gap: chains 0 to 3, which start in the banks of rows 0 and 1, on the south
 edge, and chains 4 to 7, which start in rows 2 and 3, on the north edge beside the index pins. From the south edge
 the top row's chain input was 1.5 mm from its first register and missed its budget in ``shift`` (run
@@ -346,11 +342,39 @@ TopMetal2 is left to the chip.
 Clock tree and routing
 ----------------------
 
-The flow builds ``clk_core``'s tree with the tree builder (at most eight loads a buffer, buffers at least 100 um
-apart), then delays the early branches as described under "Clocks, resets and modes". The designed tree of
-``flow/clock_tree.tcl`` (a trunk and region drivers placed from the floorplan, with clock gates cloned per region) is
-an option of the flow (``CLOCK_TREE = designed``): it cut the hold cells to 41 but left 1.40 ns of skew between its
-regions (run ``tree-1``), so the tree builder's tree is the default.
+``flow/clock_tree.tcl`` builds both clock trees in the tree step, with every register and macro clock pin the same
+number of stages from its clock port. For ``clk_core`` these are the root buffer at the port, four hubs, 16 taps
+and 64 region drivers (``sg13g2_buf_16``), 256 branch buffers (``sg13g2_buf_8``) and 1,754 leaves (run ``route-10``).
+Each level is cut from the placed pins by balanced bisection and each driver stands at the centre of its loads, so
+the structure follows the floorplan: each hub takes a quarter of the core, and the east end of the finishing unit
+shares its hub with most of the reduction unit and half of the lowest CORDIC lane. The tree builder does not run.
+
+================= ================================ ========== ==============================================
+Level             Cell                             Fanout     Note
+================= ================================ ========== ==============================================
+root              ``sg13g2_buf_16``                4          at the clock port
+hub, tap, region  ``sg13g2_buf_16``                4 or 8     four where the net spans more than 200 um
+branch            ``sg13g2_buf_8``                 4 or 8     as above
+leaf, gated       copy of the clock gate           1 to 6     at most 24 fF estimated
+leaf, free        ``sg13g2_buf_1``                 1 to 6     ``sg13g2_dlygate4sd1_1`` under 9 fF
+leaf, falling     copy of the bank inverter        1 to 8     ``sg13g2_inv_2``
+================= ================================ ========== ==============================================
+
+A leaf's delay follows its load, so the pins behind each head (a clock gate, a bank's inverter, or none for free
+registers and macros) are cut until a group's estimated load, 3 fF a pin and 0.16 fF for each micron of its half
+perimeter, is at most 24 fF. The clock gate has the output stage of ``sg13g2_buf_1``, whose clock slew at the typical
+corner reaches 150 ps near 35 fF. A free leaf under 9 fF, mostly a lone register, is a ``sg13g2_dlygate4sd1_1``,
+which has the same output stage and brings the leaf to the gates' delay. A trunk net that spans more than 200 um
+gets an ``sg13g2_antennanp`` beside each load, because a long Metal4 run to a single small gate exceeds the antenna
+ratio. The diodes count against the fanout limit, so such a net drives four cells. No balance buffer is added after
+the tree. Slowing early subtrees after the tree was tried and dropped, because the estimate it was chosen on did not
+hold at global routing (run ``tree-2``). ``CLOCK_TREE = builder`` keeps the tree builder's tree and the balance steps
+of ``flow/clock_balance.tcl``, as release 3.0 built it.
+
+The skew of this tree is not met. Trunk nets may use only Metal4 and Metal5, and the macros block Metal4, so a trunk
+net whose loads lie in different macro rows detours to the column gap or around the array. In run ``route-10`` one
+tap's net of 819 um half perimeter was routed over 2,556 um, and the rising-edge skew on the extraction is 0.770 ns
+(0.426 ns in run ``route-9``, whose cuts kept the trunks within the rows). The cuts must follow the macro rows.
 
 Clock trunk nets are the clock nets that drive a clock buffer or clock gate. The grade gives them the double-width
 rule and Metal4 and Metal5. Routed with every other net, the router leaves short Metal2 and Metal3 wires on about an
@@ -377,8 +401,6 @@ neighbouring cells and left 170 shorts (run ``trunk-2``); routed first and not h
 ``route-8``); routed again by the ECO on Metal4 and Metal5 alone, the nets that their via stacks pushed out could not
 route around them (run ``trunk-3``). With the trunks' antennas left to the ECO, the three trunks that got diodes there
 came out open (run ``eco-7``). ``TRUNK_PASS = 0`` routes the trunks with the rest, as release 2.0 did.
-The designed tree of ``flow/clock_tree.tcl`` has fewer and longer trunk nets, but its skew is not met (run
-``tree-1``).
 
 Estimates, margins and the timing ECO
 -------------------------------------

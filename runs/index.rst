@@ -6,9 +6,9 @@ the grade's derates and the clock uncertainties in force, and hold at the fast c
 parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` and later the sign-off
 command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict;
 from ``route-3`` on the sign-off command's main decks found nothing, and its extra-rule decks were left out.
-``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``release-3``, whose database is
-the final one. Area is standard-cell area including scan flip-flops, taps and buffers (and, after routing, fill cells),
-without the macros (566,799 um2). A figure left out was not measured in that run.
+``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``route-10``, the default flow's
+last clean build; release 3.0's are in that file at commit ``9d91bfc``. Area is standard-cell area including scan
+flip-flops, taps and buffers (and, after routing, fill cells), without the macros (566,799 um2). A figure left out was not measured in that run.
 
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 Run        Commit     Stage reached       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  Record
@@ -56,6 +56,9 @@ eco-8      see record ECO, full sign-off  +0.080    0.00      +0.064            
 eco-9      9d91bfc    ECO on trunk-5      +0.080    0.00      +0.064                               `trunk-5.rst`_
 release-3  9d91bfc    make signoff, clean +0.080    0.00      +0.064    0        0     871,663     `release-3.rst`_
 skew-1     2fb0d4a    skew on extraction                                                           `skew-1.rst`_
+tree-2     see record clock tree                                                                   `tree-2.rst`_
+route-9    see record ECO, full sign-off  +0.050    0.00      +0.046    0        0     824,349     `tree-2.rst`_
+route-10   162c3e2    make signoff, clean +0.079    0.00      +0.045    0        0     834,864     `route-10.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -106,3 +109,5 @@ names them.
 .. _trunk-5.rst: trunk-5.rst
 .. _release-3.rst: release-3.rst
 .. _skew-1.rst: skew-1.rst
+.. _tree-2.rst: tree-2.rst
+.. _route-10.rst: route-10.rst

@@ -21,8 +21,19 @@ the routed database. The sign-off command passes all 29 of its checks, and the o
 width away from their pins), hold cells (988, none at a macro input) and the four-state check. Its placed and
 clock-tree database is release 2.0's, byte for byte; what changed is the routing of the clock trunks, which are now
 routed first under a Metal2 and Metal3 keep-out with their antennas mended there, and held while the rest routes
-(runs `trunk-4`, `trunk-5`). `signoff/pending` is empty, and `signoff run --release` on the same database ends
-SIGNOFF PASS with 30 checks passed (record `runs/release-3.rst`).
+(runs `trunk-4`, `trunk-5`). `signoff run --release` on the same database ended SIGNOFF PASS with 30 checks passed
+(record `runs/release-3.rst`). The own skew check now reads the sign-off extraction, on which release 3.0's skew is
+0.604 ns, just over its limit (run `skew-1`).
+
+**The default flow now builds the designed clock tree, which is not signed off.** `flow/clock_tree.tcl` puts every
+register and macro clock pin the same number of stages from its port, copies the clock gates into the leaves and
+places the diodes of the long trunk nets (runs `tree-2`, `route-9`). Its `make signoff` on a clean clone of commit
+`162c3e2` (run `route-10`) gives 58.4 mW against 68.3, 251 hold cells against 988, a latest `clk_core` arrival of
+2.046 ns against 3.162 and setup of +0.079 ns, but its skew is not met: trunk nets that cross the macro rows detour,
+and the sign-off command fails the port skew of `clk_core` (0.543 ns against 0.5) while the own check reads 0.770 ns
+of skew against 0.6. Both misses stand in `signoff/pending` (record `runs/route-10.rst`). Release 3.0 remains the
+signed-off block, and its commit `9d91bfc` rebuilds it exactly. `CLOCK_TREE=builder` selects its tree in the present flow,
+which was not run since this change.
 
 ## Targets and measured results
 
@@ -40,7 +51,7 @@ SIGNOFF PASS with 30 checks passed (record `runs/release-3.rst`).
 | Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 9d91bfc | release-3 |
 | Capacitance | Liberty limits | no pin over | 9d91bfc | release-3 |
 | Clock slew at the typical corner | at most 150 ps | 94.5 ps | 9d91bfc | release-3 |
-| Clock skew at the registers | at most 0.6 ns | 0.583 ns (`clk_core` rising-edge registers and macros, own check); 0.289 ns falling-edge | 9d91bfc | release-3 |
+| Clock skew at the registers | at most 0.6 ns | 0.583 ns on global-route estimates (`clk_core` rising-edge registers and macros, own check), 0.604 ns on the sign-off extraction (run `skew-1`); 0.289 and 0.340 ns falling-edge | 9d91bfc | release-3, skew-1 |
 | Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule, and none has a Metal2 or Metal3 wire further than a gcell from its pins: passes (148 in release 2.0, run `release-2`) | 9d91bfc | release-3 |
 | Hold cells at macro inputs (finding 9) | none | none of 988 | 9d91bfc | release-3 |
 | Line and branch coverage | at least 90% | 100% and 100% | 9d91bfc | release-3 |
@@ -55,6 +66,21 @@ The figures of run `release-3` come from its sign-off run, recorded in `runs/sig
 own checks in the same `make signoff` (record `runs/release-3.rst`). The maximum transition on core nets is judged
 by the sign-off command's slew check (`electrical`) at every corner in both modes, and its figure is in that check's
 report. Synthesis, placement and the clock tree are those of release 2.0 (run `release-2`), byte for byte.
+
+### Designed clock tree
+
+The default flow's tree against the targets set for it, from run `route-10` (commit `162c3e2`), with release 3.0's
+figures on the same basis:
+
+| Target | Release 3.0 | Designed tree | Met |
+|---|---|---|---|
+| SIGNOFF PASS and every own check | pass (own skew 0.604 ns on extraction) | fails port skew (0.543 ns against 0.5) and own skew | no |
+| Rising-edge skew on the extraction, at most 0.45 ns | 0.604 ns | 0.770 ns (0.426 ns in run `route-9`) | no |
+| Latest rising-edge arrival, 0.3 ns earlier than release 3.0 | 3.162 ns | 2.046 ns | yes |
+| Hold cells at most 400, none at a macro input | 988 | 251, none | yes |
+| Power at most 68.3 mW (clock group) | 68.3 mW (25.1) | 58.4 mW (15.4) | yes |
+| Setup `func` at least +0.05 ns, hold not negative | +0.080, +0.064 ns | +0.079, +0.045 ns | yes |
+| Clock slew at typical at most 150 ps, trunk rule | 94.5 ps, pass | 124.3 ps, pass | yes |
 
 ## Hand-off
 
@@ -95,7 +121,7 @@ illegal macros, open supplies) and their self-test, `scripts/check_floorplan.py`
     make synth        # synthesis, cell count by unit, floorplan figures
     make place        # floorplan, power grid, scan, placement and timing repair, with checks and reports
     make picture      # layout picture of the placed database
-    make              # clock tree and its balancing, routing and the merged GDS
+    make              # clock tree, routing and the merged GDS
     make eco          # timing ECO on the routed database, as the flow variant eco
     make handoff      # hand-off views of the final database of FLOW_VARIANT
     make signoff      # all of the above, the hand-off views of the ECO's result, sign-off and the own checks
@@ -127,24 +153,31 @@ not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `s
 `scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and `scripts/xcheck.sh` is the
 four-state reset check. Each has a `--selftest` that breaks its input and expects a failure. The skew is timed on the
 slow-corner SPEF of `make handoff` (`--spef`), and a SPEF that leaves any driven net without parasitics fails the
-check. Without `--spef`, on the earlier databases, it is timed on estimated parasitics. `CLOCK_TREE=designed`
-builds the designed trunk and region tree of `flow/clock_tree.tcl` instead of the tree builder's own (run `tree-1`).
+check. Without `--spef`, on the earlier databases, it is timed on estimated parasitics. The clock tree is the designed tree of `flow/clock_tree.tcl`, built in a tree step of its own
+(`flow/clock_step.tcl`): every register and macro clock pin is the same number of stages from its port, the clock
+gates are copied into the leaves, and the tree step places the diodes of the long trunk nets (run `tree-2`).
+`CLOCK_TREE=builder` builds release 3.0's tree instead, the tree builder's own with the balance steps of
+`flow/clock_balance.tcl`.
 
 Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by default).
 
 ## Open items
 
+- The designed clock tree's skew is not met (run `route-10`, `signoff/pending`). Its groups are cut with no regard
+  to the macro rows, and trunk nets, which may use only Metal4 and Metal5 while the macros block Metal4, detour
+  between the rows (a tap net of 819 um half perimeter took 2,556 um of route). Cutting each level within a row or
+  channel, with only the hubs' nets crossing at the column gap, or judging the cuts on global routing, was not tried.
+  Slowing early subtrees after the tree was tried and dropped (run `tree-2`).
+- The tree step's estimate of the clock latencies correlates at 0.75 with the extraction and reads the spread low
+  (0.244 ns against 0.770 in run `route-10`); global routing correlates at 0.99.
+- The falling-edge skew of the designed tree is 0.707 ns on the extraction (0.447 in `route-9`), over the limit too.
+- FLW message IDs 940 to 945, 950 to 952, 956, 970 and 971 are each used by two files. The input and output loops of
+  `scripts/handoff/compare.tcl` have the same shape and were left apart, since they time different checks.
 - The clock trunk rule passes since release 3.0, after five ways that did not (runs `trunk-1`, `trunk-2`, `route-8`,
   `trunk-3`, `trunk-4`). The detailed routing step still cannot run its own pin access with held nets (it stops on
   signal 11 writing access points back, also with the held nets' pins marked special, run `trunk-5`), so it keeps the
   trunk pass's access points and leaves the other nets' antennas to the ECO. Holding the nets in a scratch session read
   from DEF and splicing the wires back (the sign-off command's notes on closing, section "ECOs") was not tried.
-- The designed clock tree (`CLOCK_TREE=designed`, run `tree-1`) cut the hold cells from about 1,380 to 41 and the
-  `reg_clk` clock slew to 38 ps, but its skew is 1.40 ns and setup at global routing -0.70 ns, so the default flow
-  keeps the tree builder's own tree, with the useful-skew and balancing steps of `flow/clock_balance.tcl`.
-- The own skew of release 3.0 is 0.583 ns on global-route estimates (0.450 ns in release 1.0) and 0.604 ns on the
-  sign-off extraction, which the check now reads, over its limit of 0.6 ns at the clock pin of SRAM bank 6 alone
-  (run `skew-1`). `make signoff` fails its clock step on that database until the tree is balanced again.
 - In release 2.0 sign-off's setup in `func` was 0.035 ns below the ECO's own figure on the worst path, a port path:
   the ECO's session loads both corners, where the port budgets count from another reference register than in
   sign-off's one-corner sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`). In release
