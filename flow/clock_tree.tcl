@@ -1,8 +1,11 @@
-# Every clock sink is the same number of stages from its clock port: a root buffer at the port, as many levels of
-# hub, tap and region drivers as the sink count needs, branch buffers and leaves. A leaf is a clock gate, an inverter
-# or a buffer with a few clock pins of one head around it, so gated and free registers of a place share the tree
-# down to their branch buffer. The groups of each level are cut from the placed sinks by balanced bisection, so the
-# script follows the floorplan and the placement.
+# Every clock sink is the same number of stages from its clock port: a root buffer at the port, a center buffer
+# among the top drivers, as many levels of spine, hub, tap and region drivers as the sink count needs, branch
+# buffers and leaves. A leaf is a clock gate, an inverter or a buffer with a few clock pins of one head around it,
+# so gated and free registers of a place share the tree down to their branch buffer. The groups of each level are
+# cut from the placed sinks by balanced bisection, so the script follows the floorplan and the placement; a group
+# that a row of macros would split is cut at that row first, since the trunks' upright layer is blocked over the
+# macros, and a driver whose loads lie across a row stands in a gap between the macro columns or beside them.
+# flow/clock_tree_balance.tcl then weakens early drivers once the constraints are read.
 set ::tree_block [ord::get_db_block]
 set ::tree_dbu [$::tree_block getDbUnitsPerMicron]
 set ::tree_instances {}
@@ -105,11 +108,117 @@ proc along_longer_side {items} {
   return [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
 }
 
+# The macros block Metal4, the trunks' upright layer, so a net can cross a row of macros only west or east of all
+# macro columns or in a gap between two columns. The rows and columns come from the placed macros.
+proc merged_intervals {intervals} {
+  set merged {}
+  foreach interval [lsort -real -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+proc macro_floorplan {} {
+  set rows {}
+  set columns {}
+  foreach inst [$::tree_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [microns [$box yMin]] [microns [$box yMax]]]
+      lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  set ::tree_rows [merged_intervals $rows]
+  set ::tree_columns [merged_intervals $columns]
+  # places where a net crosses the rows: beside the outer columns and in the middle of each gap
+  set ::tree_passages [list [expr {[lindex $::tree_columns 0 0] - 10.0}] [expr {[lindex $::tree_columns end 1] + 10.0}]]
+  foreach left [lrange $::tree_columns 0 end-1] right [lrange $::tree_columns 1 end] {
+    lappend ::tree_passages [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
+  }
+  utl::info FLW 927 "[llength $::tree_rows] macro rows and [llength $::tree_columns] macro columns; nets cross the rows\
+    at x = [join [lmap x [lsort -real $::tree_passages] {format %.1f $x}] {, }] um"
+}
+
+proc column_of {x} {
+  set index 0
+  foreach column $::tree_columns {
+    if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# middles of the macro rows that lie between items of one macro column, which a net joining them would go round
+proc blocking_rows {items} {
+  set blocking {}
+  foreach row $::tree_rows {
+    set middle [expr {([lindex $row 0] + [lindex $row 1]) / 2.0}]
+    set sides {}
+    foreach item $items {
+      set column [column_of [lindex $item 1]]
+      if {$column >= 0} {
+        dict set sides $column [expr {[lindex $item 2] > $middle}] 1
+      }
+    }
+    foreach column [dict keys $sides] {
+      if {[dict size [dict get $sides $column]] == 2} {
+        lappend blocking $middle
+        break
+      }
+    }
+  }
+  return $blocking
+}
+
+# items cut at the blocking row that leaves the two sides nearest to equal
+proc split_at_row {items rows} {
+  set best {}
+  foreach middle $rows {
+    set low {}
+    set high {}
+    foreach item $items {
+      if {[lindex $item 2] < $middle} {
+        lappend low $item
+      } else {
+        lappend high $item
+      }
+    }
+    set imbalance [expr {abs([llength $low] - [llength $high])}]
+    if {![llength $best] || $imbalance < [lindex $best 0]} {
+      set best [list $imbalance $low $high]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Groups that a macro row would split are cut at that row first; the rest are cut across their longer side.
+proc cut_in_two {items} {
+  set rows [blocking_rows $items]
+  if {[llength $rows]} {
+    return [split_at_row $items $rows]
+  }
+  set sorted [along_longer_side $items]
+  set cut [expr {[llength $items] / 2}]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
 proc bisect {items capacity} {
   set count [llength $items]
   set groups [expr {($count + $capacity - 1) / $capacity}]
   if {$groups <= 1} {
     return [list $items]
+  }
+  set rows [blocking_rows $items]
+  if {[llength $rows]} {
+    lassign [split_at_row $items $rows] low high
+    return [concat [bisect $low $capacity] [bisect $high $capacity]]
   }
   set sorted [along_longer_side $items]
   set low_groups [expr {$groups / 2}]
@@ -215,10 +324,8 @@ proc cut_leaves {items capacity} {
   if {[llength $items] <= 1 || ([llength $items] <= $capacity && [leaf_load $items] <= $::tree_leaf_load)} {
     return [list $items]
   }
-  set sorted [along_longer_side $items]
-  set cut [expr {[llength $items] / 2}]
-  return [concat [cut_leaves [lrange $sorted 0 [expr {$cut - 1}]] $capacity] \
-    [cut_leaves [lrange $sorted $cut end] $capacity]]
+  lassign [cut_in_two $items] low high
+  return [concat [cut_leaves $low $capacity] [cut_leaves $high $capacity]]
 }
 
 # leaves of one clock: each head's pins cut into groups of a leaf's load
@@ -252,6 +359,26 @@ proc build_leaves {clock sinks} {
   return $leaves
 }
 
+# A driver stands at the centroid of its loads unless a macro row lies between the centroid and a load or between two
+# loads. It then stands where its net crosses the rows, at the passage that brings the farthest load nearest,
+# halfway up the loads' extent.
+proc driver_site {group} {
+  set site [centroid $group]
+  if {![llength [blocking_rows [concat $group [list [list site {*}$site]]]]]} {
+    return $site
+  }
+  set ys [lmap item $group {lindex $item 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set best {}
+  foreach x $::tree_passages {
+    set farthest [tcl::mathfunc::max {*}[lmap item $group {expr {abs([lindex $item 1] - $x)}}]]
+    if {![llength $best] || $farthest < [lindex $best 0]} {
+      set best [list $farthest $x]
+    }
+  }
+  return [list [lindex $best 1] $y]
+}
+
 # one level of buffers above the given input pins
 proc build_level {clock level cell items} {
   set groups {}
@@ -265,7 +392,7 @@ proc build_level {clock level cell items} {
   set drivers {}
   set number 0
   foreach group $groups {
-    lassign [centroid $group] x y
+    lassign [driver_site $group] x y
     set inst [drive clock_${level}_${clock}_$number $cell $x $y [lmap item $group {lindex $item 0}]]
     lappend drivers [list [$inst findITerm A] $x $y]
     incr number
@@ -311,7 +438,7 @@ proc build_tree {clock} {
   $net setSigType CLOCK
   set items [build_leaves $clock [clock_sinks $clock]]
   set counts [list leaves [llength $items]]
-  foreach level {branch region tap hub} {
+  foreach level {branch region tap hub spine} {
     if {[llength $items] <= $::tree_fanout / 2 && $level ne "branch"} {
       break
     }
@@ -323,11 +450,14 @@ proc build_tree {clock} {
     utl::error FLW 924 "$clock needs more than [llength $counts] levels above its leaves"
   }
 
-  # root buffer at the port
+  # The port lies on the block's edge. A root buffer there drives one center buffer among the top drivers, so that
+  # the top drivers are about equally far from the clock's source, whichever side of the block they serve.
+  lassign [driver_site $items] x y
+  set center [drive clock_center_$clock $::tree_top_cell $x $y [lmap item $items {lindex $item 0}]]
   set box [$port getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set root [drive clock_root_$clock $::tree_top_cell $x $y [lmap item $items {lindex $item 0}]]
+  set root [drive clock_root_$clock $::tree_top_cell $x $y [list [$center findITerm A]]]
   foreach iterm [$net getITerms] {
     $iterm disconnect
   }
@@ -335,7 +465,7 @@ proc build_tree {clock} {
 
   # diodes on the trunk nets, which drive buffers, gates and inverters only
   set trunks {}
-  foreach level {root hub tap region branch} {
+  foreach level {root center spine hub tap region branch} {
     foreach inst [$::tree_block getInsts] {
       if {[string match clock_${level}_${clock}* [$inst getName]]} {
         lappend trunks [[output_of $inst] getNet]
@@ -345,9 +475,10 @@ proc build_tree {clock} {
   foreach trunk $trunks {
     protect_trunk $trunk
   }
-  utl::info FLW 925 "$clock tree: [join [lmap {level count} $counts {string cat "$count $level"}] {, }], one root"
+  utl::info FLW 925 "$clock tree: [join [lmap {level count} $counts {string cat "$count $level"}] {, }], one center, one root"
 }
 
+macro_floorplan
 build_tree clk_core
 build_tree reg_clk
 utl::info FLW 926 "[llength $::tree_instances] clock tree cells placed, $::tree_diodes of them trunk diodes"

@@ -11,6 +11,8 @@ if {$::env(CLOCK_TREE) ne "designed"} {
     set ::balance_steps $::env(CLOCK_BALANCE)
   }
   source [file join [file dirname [info script]] clock_balance.tcl]
+} else {
+  source [file join [file dirname [info script]] clock_tree_balance.tcl]
 }
 
 # clock trunks at the grade's width, on Metal4 and Metal5
