@@ -5,6 +5,7 @@
 # slew within the tree's slowest before the balance; a cell that fails either goes back. Only cells that already
 # exist change, so the tree keeps its stages, and a weaker cell fits in the place of the stronger.
 # Arrivals are the placement estimate, with clock nets as Metal4 (set in flow/clock_step.tcl), at the slow corner.
+# Sourced in the tree step's session after flow/clock_tree.tcl, whose procedures it uses.
 set ::balance_step 0.03
 set ::balance_rounds 4
 set ::balance_ladders {
@@ -20,19 +21,10 @@ set ::balance_floor {
   spine sg13g2_buf_4 hub sg13g2_buf_4 tap sg13g2_buf_4 region sg13g2_buf_4 branch sg13g2_buf_2 leaf sg13g2_dlygate4sd2_1
 }
 
-proc balance_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # tree cells below a driver: every load of its output net but diodes
 proc balance_children {inst} {
   set children {}
-  foreach iterm [[[balance_output $inst] getNet] getITerms] {
+  foreach iterm [[[output_of $inst] getNet] getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && ![string match *antenna* [[$load getMaster] getName]]} {
       lappend children $load
@@ -47,7 +39,7 @@ proc balance_children {inst} {
 proc balance_latest {inst level} {
   upvar 1 latest latest members members
   if {$level eq "leaf"} {
-    set pin [get_pins [$inst getName]/[[[balance_output $inst] getMTerm] getName]]
+    set pin [get_pins [$inst getName]/[[[output_of $inst] getMTerm] getName]]
     set arrival [tcl::mathfunc::min [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
     set latest([$inst getName]) $arrival
     lappend members($level) $inst
@@ -69,7 +61,7 @@ proc balance_latest {inst level} {
 }
 
 proc balance_slew {inst} {
-  set pin [get_pins [$inst getName]/[[[balance_output $inst] getMTerm] getName]]
+  set pin [get_pins [$inst getName]/[[[output_of $inst] getMTerm] getName]]
   return [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
 }
 
