@@ -3,15 +3,14 @@ Integration
 
 Seacoast-CFW is delivered as one hard block, ``seacoast_cfw``, with its signals routed on Metal1 to Metal5 and its
 supply pins on TopMetal1. TopMetal2 is left to the chip. The ports and their behaviour are specified in
-:doc:`interface`, and the clocking and floorplan in :doc:`plan`. The block delivered is release 3.0 (run
-``release-3``), built by ``make signoff`` on a clean checkout of commit ``9d91bfc``; its views are written by ``make
+:doc:`interface`, and the clocking and floorplan in :doc:`plan`. The block delivered is release 4.0 (run
+``release-4``), built by ``make signoff`` on a clean checkout of commit ``355e0cb``; its views are written by ``make
 handoff`` on its database, which is the timing ECO's result. The sign-off command and every one of the project's own
-checks pass (see "What is not signed off"). Figures on this page that name run ``release-2`` come from release 2.0
-(design and flow of commit ``99cc0d3``). Release 3.0 has the same placed and clock-tree database as release 2.0
-(``4_cts.odb`` byte-identical), so pins, supplies, scan chains and the tree are the same; the routes, the ECO's edits
-and the figures taken after routing differ a little. The default flow of later commits builds the designed clock tree
-instead, whose skew is not met (run ``route-10``), so its views are not delivered and the figures on this page stay
-release 3.0's.
+checks pass (see "What is not signed off"). Release 4.0 has release 3.0's RTL, synthesis, floorplan, pins and
+placement, and a new clock tree (the designed tree, see :doc:`plan`, section "Clock tree and routing"), so the clock
+pins, insertion delays, mean arrivals and every figure taken after the tree are new. Figures on this page that name
+run ``release-2`` come from release 2.0 (design and flow of commit ``99cc0d3``), whose pins and placement release
+4.0 keeps.
 
 Outline
 -------
@@ -58,10 +57,10 @@ Metal4 supply pins), Metal1 followpins and a ring on Metal5 and TopMetal1. The c
 TopMetal1 pin shape and connect to it with TopVia2 along its length, since the block was analysed with every shape
 fed.
 
-The static IR drop inside the block is 0.18% (2.1 mV) at 68.3 mW, at the typical corner with the workload's
-activity and ideal supplies at every TopMetal1 pin shape (run ``release-2``). This is about 57 mA on each rail at
+The static IR drop inside the block is 0.09% (1.1 mV) at 56.7 mW, at the typical corner with the workload's
+activity and ideal supplies at every TopMetal1 pin shape (run ``release-4``). This is about 47 mA on each rail at
 1.20 V. The specification's limit of 3% per rail covers the whole path, and the drops of the two levels add, so the
-chip's grid may drop at most 2.82% (33.9 mV) up to the block's pins.
+chip's grid may drop at most 2.91% (34.9 mV) up to the block's pins.
 
 Clocks
 ------
@@ -69,25 +68,26 @@ Clocks
 ============ ========= ================ ================= ================================================
 Clock        Period    High time        Clock pin cap     Insertion delay, early to late, with the grade
 ============ ========= ================ ================= ================================================
-``clk_core`` 7.518 ns  45% to 55%       0.140 pF (slow)   1.96 to 2.85 ns (slow), 0.88 to 1.30 ns (fast)
-``reg_clk``  40.0 ns   not constrained  0.056 pF (slow)   0.70 to 0.86 ns (slow), 0.31 to 0.39 ns (fast)
+``clk_core`` 7.518 ns  45% to 55%       0.021 pF (slow)   1.47 to 2.07 ns (slow), 0.67 to 0.96 ns (fast)
+``reg_clk``  40.0 ns   not constrained  0.021 pF (slow)   0.66 to 0.91 ns (slow), 0.28 to 0.38 ns (fast)
 ============ ========= ================ ================= ================================================
 
 The two clocks are asynchronous to each other. In ``shift`` both run at 40 ns. The insertion delays are the
-clock-tree-path arcs of the timing models, from the block's clock pin to its registers and macros, in ``release-2``.
+clock-tree-path arcs of the timing models, from the block's clock pin to its registers and macros, in ``release-4``.
+Each clock pin drives one ``sg13g2_buf_16``, the root buffer of the block's tree.
 The chip's tree should deliver its own clocks to the registers that talk to the block at about the mean arrival
-inside the block, which the sign-off run of ``release-2`` measured as follows (from a ``sg13g2_buf_2`` at the pin, so
+inside the block, which the sign-off run of ``release-4`` measured as follows (from a ``sg13g2_buf_2`` at the pin, so
 the driver's delay is included):
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``clk_core`` 2.602 ns   1.660 ns   1.133 ns
-``reg_clk``  0.892 ns   0.567 ns   0.386 ns
+``clk_core`` 1.836 ns   1.218 ns   0.852 ns
+``reg_clk``  0.829 ns   0.518 ns   0.345 ns
 ============ ========== ========== ==========
 
-A chip register clocked at the edge at the block's clock pin instead meets hold requirements of up to 1.7 ns at the
-block's inputs and clock-to-output times of up to 4.8 ns at the slow corner (see the arcs under "Timing models").
+A chip register clocked at the edge at the block's clock pin instead meets hold requirements of up to 1.1 ns at the
+block's inputs and clock-to-output times of up to 4.1 ns at the slow corner (see the arcs under "Timing models").
 
 The high time of ``clk_core`` moves its falling edge by up to 0.376 ns. The block's constraints carry this as extra
 clock uncertainty on the rise-to-fall and fall-to-rise paths of ``clk_core``: 0.601 ns for setup and 0.426 ns for hold
@@ -129,8 +129,8 @@ Port budgets
 ------------
 
 External delays count from the mean clock arrival at the block's registers. The block's constraints take them against
-the register clock pin nearest that mean, which the integration constraints name (in ``release-2``,
-``u_finish/weight[3]$_DFF_P_/CLK`` for ``clk_core`` and ``u_cfg_port/held_wdata[8]$_DFFE_PP_/CLK`` for
+the register clock pin nearest that mean, which the integration constraints name (in ``release-4``,
+``g_lane[0].u_cordic/y[3][0]$_DFF_P_/CLK`` for ``clk_core`` and ``u_cfg_port/cfg_rdata[7]$_DFFE_PN0P_/CLK`` for
 ``reg_clk``). Every input is driven by a ``sg13g2_buf_2`` and every output drives 20 fF.
 
 ================================= ======== ============== ============== ==========================================
@@ -249,49 +249,49 @@ derate:
    set_timing_derate -cell_delay -late 1.0 [get_cells u_seacoast_cfw]
 
 The arcs below are taken against ideal port timing, with a ``sg13g2_buf_2`` driving every input, the clock pins
-included, and 20 fF at every output, once through the routed block and once through the models (``release-2``). Setup
+included, and 20 fF at every output, once through the routed block and once through the models (``release-4``, the reports
+``compare_MODE_CORNER.txt`` of its hand-off). Setup
 and hold are the required times at the driver of the data pin against the clock edge at the driver of the clock pin,
 and clock to output counts from that edge.
 
 =================================== ================== ================== ================== ==================
 Arc                                 Block, slow (ns)   Model, slow (ns)   Block, fast (ns)   Model, fast (ns)
 =================================== ================== ================== ================== ==================
-``smp_data[0]`` setup               -0.885             -0.904             -0.456             -0.469
-``smp_data[0]`` hold                1.625              1.645              0.748              0.763
-``idx_data[0]`` setup               0.655              0.639              0.097              0.082
-``idx_data[0]`` hold                1.631              1.649              0.759              0.775
-``cfg_wdata[0]`` setup              0.108              0.102              -0.004             -0.010
-``cfg_wdata[0]`` hold               0.345              0.350              0.177              0.184
-``bus_in_data[0]`` setup            -1.019             -1.032             -0.561             -0.573
-``bus_in_data[0]`` hold             1.681              1.696              0.831              0.845
-``pix_data[0]`` clock to output     3.008 to 3.496     3.104 to 3.606     1.309 to 1.515     1.357 to 1.570
-``pix_valid`` clock to output       3.322 to 3.883     3.414 to 3.991     1.428 to 1.662     1.474 to 1.715
-``bus_out_data[0]`` clock to output 3.374 to 3.950     3.429 to 4.013     1.429 to 1.664     1.460 to 1.700
-``smp_ready`` clock to output       3.820 to 4.703     4.118 to 4.811     1.586 to 1.950     1.725 to 2.003
-``cfg_ack`` clock to output         1.411 to 1.669     1.499 to 1.769     0.585 to 0.689     0.625 to 0.735
+``smp_data[0]`` setup               -0.568             -0.571             -0.351             -0.352
+``smp_data[0]`` hold                1.049              1.051              0.549              0.551
+``idx_data[0]`` setup               1.272              1.270              0.351              0.349
+``idx_data[0]`` hold                0.926              0.929              0.456              0.458
+``cfg_wdata[0]`` setup              0.221              0.221              0.053              0.052
+``cfg_wdata[0]`` hold               0.254              0.252              0.123              0.123
+``bus_in_data[0]`` setup            -0.178             -0.175             -0.194             -0.191
+``bus_in_data[0]`` hold             0.721              0.718              0.410              0.409
+``pix_data[0]`` clock to output     2.410 to 2.819     2.488 to 2.910     1.073 to 1.246     1.106 to 1.285
+``pix_valid`` clock to output       2.474 to 2.905     2.551 to 2.995     1.106 to 1.289     1.139 to 1.327
+``bus_out_data[0]`` clock to output 2.594 to 3.063     2.633 to 3.109     1.124 to 1.315     1.140 to 1.335
+``smp_ready`` clock to output       3.194 to 3.968     3.445 to 4.058     1.334 to 1.641     1.437 to 1.679
+``cfg_ack`` clock to output         1.397 to 1.656     1.480 to 1.750     0.564 to 0.667     0.600 to 0.707
 =================================== ================== ================== ================== ==================
 
-Input arcs agree within 0.020 ns. Late clock-to-output times are up to 0.11 ns pessimistic. Early clock-to-output
-times are up to 0.10 ns late, and at ``smp_ready`` 0.14 ns late at the fast corner and 0.30 ns at the slow corner,
+Input arcs agree within 0.003 ns. Late clock-to-output times are up to 0.094 ns pessimistic. Early clock-to-output
+times are up to 0.083 ns late, and at ``smp_ready`` 0.103 ns late at the fast corner and 0.251 ns at the slow corner,
 which is optimistic for a hold check in the chip: ``write_timing_model`` keeps the latest path to each output, and where
 several paths of different length reach one output the early library gives the early delay of the longest.
 
 In ``shift`` the arcs are those of the scan ports of chains 0 and 4 on ``clk_core`` and of chain 8 on ``reg_clk``,
 taken in the same way with ``test_mode`` and ``scan_en`` at 1. The first registers of the ``clk_core`` chains take the
 falling edge, so the arcs of ``scan_in[0]`` and ``scan_in[4]`` are taken against the falling edge of ``clk_core``, with
-the data launched on that edge too. The largest differences, model minus block, were measured on the block of release
-3.0 and will be measured again on the next release:
+the data launched on that edge too. The largest differences, model minus block, in ``release-4``:
 
 ==================================== ============================= =============================
 Arcs in ``shift``                    Largest difference, slow (ns) Largest difference, fast (ns)
 ==================================== ============================= =============================
-``scan_in`` setup                    -0.020                        -0.016
-``scan_in`` hold                     +0.022                        +0.018
-``scan_out`` clock to output, late   +0.045                        +0.028
-``scan_out`` clock to output, early  +0.040                        +0.025
+``scan_in`` setup                    -0.003                        -0.002
+``scan_in`` hold                     +0.003                        +0.002
+``scan_out`` clock to output, late   +0.028                        +0.013
+``scan_out`` clock to output, early  +0.025                        +0.012
 ==================================== ============================= =============================
 
-The input arcs of ``scan_in[8]`` agree within 0.008 ns. As in ``func``, the early clock-to-output times of the model
+The arcs of ``scan_in[8]`` and ``scan_out[8]`` on ``reg_clk`` are within these. As in ``func``, the early clock-to-output times of the model
 are late, which is optimistic for a hold check in the chip.
 
 The grade in a chip flow
@@ -309,14 +309,15 @@ not a trunk. The block's own trunks are inside the block and already routed.
 What is not signed off
 ----------------------
 
-The sign-off command's run of ``release-3`` ends SIGNOFF PASS: all 29 of its checks pass, with setup at +0.080 ns and
-hold at +0.064 ns, and no pin over a slew or capacitance limit. The project's own checks pass too: the trunk rule
-(every one of the 1,186 trunk nets on Metal4 and Metal5 at double width away from its pins), ``clk_core`` skew at
-0.583 ns against 0.6 ns, scan shift, hold cells (988, none at a macro input) and the four-state check.
+The sign-off command's run of ``release-4`` ends SIGNOFF PASS: all 29 of its checks pass, with setup at +0.078 ns and
+hold at +0.061 ns, and no pin over a slew or capacitance limit. The project's own checks pass too: the trunk rule
+(every one of the 343 trunk nets on Metal4 and Metal5 at double width away from its pins), ``clk_core`` skew on the
+sign-off extraction at 0.287 ns rising and 0.143 ns falling against 0.6 ns, scan shift, hold cells (211, none at a
+macro input) and the four-state check.
 
 The views reproduce the sign-off figures: read without the database, the netlist, the slow parasitics and the
-``func`` constraints give +0.080 ns of setup, no pin over the transition limit and none over the capacitance limit
-(``views_func_slow_1p08V_125C.txt``, ``release-3``). That count is the timer's, which does not read the SRAM's
+``func`` constraints give +0.078 ns of setup, no pin over the transition limit and none over the capacitance limit
+(``views_func_slow_1p08V_125C.txt``, ``release-4``). That count is the timer's, which does not read the SRAM's
 capacitance limit on its output bus; the sign-off command does.
 
 The views themselves are not judged by the sign-off command. The abstract is held to the database only by

@@ -330,8 +330,8 @@ the pins of their macros. The bus runs through channel C on Metal3 and Metal5, w
 the width and stage two at about three quarters, but west of the lane band. The two copies of the write stage sit at
 the middle of channels A and B over the gap between the macro columns.
 
-``clk_core`` enters at the middle of the south edge, and its root buffer there feeds four hubs, one in each quarter
-of the core (see "Clock tree and routing"). The scan inputs of the
+``clk_core`` enters at the middle of the south edge, and its root buffer there feeds a center buffer among the
+tree's top drivers (see "Clock tree and routing"). The scan inputs of the
 ``clk_core`` chains stand over the column gap: chains 0 to 3, which start in the banks of rows 0 and 1, on the south
 edge, and chains 4 to 7, which start in rows 2 and 3, on the north edge beside the index pins. From the south edge
 the top row's chain input was 1.5 mm from its first register and missed its budget in ``shift`` (run
@@ -343,20 +343,27 @@ Clock tree and routing
 ----------------------
 
 ``flow/clock_tree.tcl`` builds both clock trees in the tree step, with every register and macro clock pin the same
-number of stages from its clock port. For ``clk_core`` these are the root buffer at the port, four hubs, 16 taps
-and 64 region drivers (``sg13g2_buf_16``), 256 branch buffers (``sg13g2_buf_8``) and 1,754 leaves (run ``route-10``).
-Each level is cut from the placed pins by balanced bisection and each driver stands at the centre of its loads, so
-the structure follows the floorplan: each hub takes a quarter of the core, and the east end of the finishing unit
-shares its hub with most of the reduction unit and half of the lowest CORDIC lane. The tree builder does not run.
+number of stages from its clock port. For ``clk_core`` these are the root buffer at the port, a center buffer, two
+spine drivers, six hubs, 19 taps and 64 region drivers (``sg13g2_buf_16`` as built), 239 branch buffers
+(``sg13g2_buf_8`` as built) and 1,724 leaves (runs ``tree-3``, ``release-4``); the balance step below weakens some. Each level is cut from the placed pins by balanced bisection,
+so the structure follows the floorplan and the placement, with one rule from the floorplan: the macros block Metal4,
+the trunks' upright layer, so a trunk net can cross a macro row only west of the array, east of it or in the gap
+between the macro columns. A group that has loads of one macro column on both sides of a row is therefore cut at that
+row first, and only a group that fits one driver may still straddle a row; its driver stands at the crossing that
+brings its farthest load nearest, halfway up its loads' extent. The rows, columns and crossings are read from the
+placed macros. Every other driver stands at the centre of its loads. The port lies on the south edge, so the root
+buffer there drives one center buffer placed among the top drivers by the same rule, and the north and south of the
+block are about equally far from it. The tree builder does not run.
 
 ================= ================================ ========== ==============================================
 Level             Cell                             Fanout     Note
 ================= ================================ ========== ==============================================
-root              ``sg13g2_buf_16``                4          at the clock port
-hub, tap, region  ``sg13g2_buf_16``                4 or 8     four where the net spans more than 200 um
-branch            ``sg13g2_buf_8``                 4 or 8     as above
+root              ``sg13g2_buf_16``                1          at the clock port, drives the center buffer
+center            ``sg13g2_buf_16``                2 to 4     among the top drivers
+spine to region   ``sg13g2_buf_16`` or weaker      4 or 8     four where the net spans more than 200 um
+branch            ``sg13g2_buf_8`` or weaker       4 or 8     as above
 leaf, gated       copy of the clock gate           1 to 6     at most 24 fF estimated
-leaf, free        ``sg13g2_buf_1``                 1 to 6     ``sg13g2_dlygate4sd1_1`` under 9 fF
+leaf, free        ``sg13g2_buf_1`` or delay cell   1 to 6     ``sg13g2_dlygate4sd1_1`` under 9 fF
 leaf, falling     copy of the bank inverter        1 to 8     ``sg13g2_inv_2``
 ================= ================================ ========== ==============================================
 
@@ -366,15 +373,22 @@ perimeter, is at most 24 fF. The clock gate has the output stage of ``sg13g2_buf
 corner reaches 150 ps near 35 fF. A free leaf under 9 fF, mostly a lone register, is a ``sg13g2_dlygate4sd1_1``,
 which has the same output stage and brings the leaf to the gates' delay. A trunk net that spans more than 200 um
 gets an ``sg13g2_antennanp`` beside each load, because a long Metal4 run to a single small gate exceeds the antenna
-ratio. The diodes count against the fanout limit, so such a net drives four cells. No balance buffer is added after
-the tree. Slowing early subtrees after the tree was tried and dropped, because the estimate it was chosen on did not
-hold at global routing (run ``tree-2``). ``CLOCK_TREE = builder`` keeps the tree builder's tree and the balance steps
-of ``flow/clock_balance.tcl``, as release 3.0 built it.
+ratio. The diodes count against the fanout limit, so such a net drives four cells.
 
-The skew of this tree is not met. Trunk nets may use only Metal4 and Metal5, and the macros block Metal4, so a trunk
-net whose loads lie in different macro rows detours to the column gap or around the array. In run ``route-10`` one
-tap's net of 819 um half perimeter was routed over 2,556 um, and the rising-edge skew on the extraction is 0.770 ns
-(0.426 ns in run ``route-9``, whose cuts kept the trunks within the rows). The cuts must follow the macro rows.
+Equal stages leave a driver near the center, or with few or near loads, early. Once the constraints are read, the
+balance step of ``flow/clock_tree_balance.tcl`` goes down the levels from the spines to the leaves and gives each
+driver whose whole subtree is early by more than 0.03 ns the next weaker cell (``sg13g2_buf_16`` down to
+``sg13g2_buf_4``, branch buffers down to ``sg13g2_buf_2``, free leaves from ``sg13g2_buf_1`` to the delay cells). After
+each round the placement estimate runs again, and a cell whose subtree then ends later than the latest leaf before,
+or whose output slew exceeds the tree's slowest before the balance, goes back. No cell is added, so the tree keeps its
+stages, and a weaker cell fits in the place of the stronger. On release 3.0's placement the balance weakened 267
+cells of ``clk_core`` and took the rising-edge spread at global routing from 0.287 ns to 0.259 ns (run ``tree-3``);
+on the sign-off extraction of release 4.0 the rising-edge skew is 0.287 ns and the falling-edge skew 0.143 ns (run
+``release-4``).
+With the rows respected, the tree step's estimate follows global routing closely (correlation 0.98 per pin before the
+balance); before, trunk nets that joined loads across a row detoured by up to 1.7 mm and the estimate did not see it
+(runs ``route-10``, ``tree-3``). ``CLOCK_TREE = builder`` keeps the tree builder's tree and the balance steps of
+``flow/clock_balance.tcl``, as release 3.0 built it.
 
 Clock trunk nets are the clock nets that drive a clock buffer or clock gate. The grade gives them the double-width
 rule and Metal4 and Metal5. Routed with every other net, the router leaves short Metal2 and Metal3 wires on about an

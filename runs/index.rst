@@ -6,8 +6,8 @@ the grade's derates and the clock uncertainties in force, and hold at the fast c
 parasitics and ideal clocks, ``route-1`` global-route parasitics and propagated clocks, and ``route-2`` and later the sign-off
 command's extraction. DRC is the router's count, except for ``route-2``, where it is the sign-off command's verdict;
 from ``route-3`` on the sign-off command's main decks found nothing, and its extra-rule decks were left out.
-``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``route-10``, the default flow's
-last clean build; release 3.0's are in that file at commit ``9d91bfc``. Area is standard-cell area including scan
+``runs/signoff.csv`` holds the figures that the sign-off command recorded in run ``release-4``; release 3.0's are in
+that file at commit ``9d91bfc``. Area is standard-cell area including scan
 flip-flops, taps and buffers (and, after routing, fill cells), without the macros (566,799 um2). A figure left out was not measured in that run.
 
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
@@ -59,6 +59,9 @@ skew-1     2fb0d4a    skew on extraction                                        
 tree-2     see record clock tree                                                                   `tree-2.rst`_
 route-9    see record ECO, full sign-off  +0.050    0.00      +0.046    0        0     824,349     `tree-2.rst`_
 route-10   162c3e2    make signoff, clean +0.079    0.00      +0.045    0        0     834,864     `route-10.rst`_
+tree-3     see record clock tree                                                                   `tree-3.rst`_
+route-11   d4dfacb    make signoff, clean +0.078    0.00      +0.061    0        0     831,841     `release-4.rst`_
+release-4  355e0cb    make signoff, clean +0.078    0.00      +0.061    0        0     831,841     `release-4.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -111,3 +114,5 @@ names them.
 .. _skew-1.rst: skew-1.rst
 .. _tree-2.rst: tree-2.rst
 .. _route-10.rst: route-10.rst
+.. _tree-3.rst: tree-3.rst
+.. _release-4.rst: release-4.rst

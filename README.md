@@ -6,81 +6,77 @@ weights each beamformed pixel by its phase coherence factor and its sign coheren
 `seacoast_cfw`, on IHP SG13G2 at 133 MHz (7.518 ns) at the long-life grade: a 4% aging derate on top of 5% OCV, a
 maximum transition of 0.6 ns, and clock trunks at double width on Metal4 and Metal5.
 
-![Routed block](runs/release-3.png)
+![Routed block](runs/release-4.png)
 
-The picture is the routed block of release 3.0 (run `release-3`): acquisition and filter west of the macro array,
+The picture is the routed block of release 4.0 (run `release-4`): acquisition and filter west of the macro array,
 the CORDIC lanes and the reduction east of it, the finishing unit along the south edge, the index unit north of the
 array, and the bank registers, write stages and bus stages in the channels between the macro rows. The placed
 database of an earlier run, with cells coloured by unit, is in [runs/place-3.png](runs/place-3.png).
 
-**Release 3.0: the sign-off command ends SIGNOFF PASS, and every one of the project's own checks passes.** Release
-3.0 was built by `make signoff` on a clean clone of commit `9d91bfc` with an empty build folder and an empty `HOME`,
-in one run of 79 minutes at 8 threads (run `release-3`). The block that is signed off is the timing ECO's result on
-the routed database. The sign-off command passes all 29 of its checks, and the own checks pass: scan shift,
-`clk_core` skew (0.583 ns against 0.6), the clock trunk rule (all 1,186 trunk nets on Metal4 and Metal5 at double
-width away from their pins), hold cells (988, none at a macro input) and the four-state check. Its placed and
-clock-tree database is release 2.0's, byte for byte; what changed is the routing of the clock trunks, which are now
-routed first under a Metal2 and Metal3 keep-out with their antennas mended there, and held while the rest routes
-(runs `trunk-4`, `trunk-5`). `signoff run --release` on the same database ended SIGNOFF PASS with 30 checks passed
-(record `runs/release-3.rst`). The own skew check now reads the sign-off extraction, on which release 3.0's skew is
-0.604 ns, just over its limit (run `skew-1`).
-
-**The default flow now builds the designed clock tree, which is not signed off.** `flow/clock_tree.tcl` puts every
-register and macro clock pin the same number of stages from its port, copies the clock gates into the leaves and
-places the diodes of the long trunk nets (runs `tree-2`, `route-9`). Its `make signoff` on a clean clone of commit
-`162c3e2` (run `route-10`) gives 58.4 mW against 68.3, 251 hold cells against 988, a latest `clk_core` arrival of
-2.046 ns against 3.162 and setup of +0.079 ns, but its skew is not met: trunk nets that cross the macro rows detour,
-and the sign-off command fails the port skew of `clk_core` (0.543 ns against 0.5) while the own check reads 0.770 ns
-of skew against 0.6. Both misses stand in `signoff/pending` (record `runs/route-10.rst`). Release 3.0 remains the
-signed-off block, and its commit `9d91bfc` rebuilds it exactly. `CLOCK_TREE=builder` selects its tree in the present flow,
-which was not run since this change.
+**Release 4.0: the sign-off command ends SIGNOFF PASS, and every one of the project's own checks passes.** Release
+4.0 was built by `make signoff SIGNOFF_RECORD=1` on a clean clone of commit `355e0cb` with an empty build folder and
+an empty `HOME`, in one run at 8 threads (run `release-4`), and `signoff run --release` on the same build folder
+then passed as well (record `runs/release-4.rst`). The block that is signed off is the timing ECO's result on the
+routed database. The sign-off command passes all 29 of its checks, and the own checks pass: scan shift, `clk_core`
+skew on the sign-off extraction (0.287 ns rising and 0.143 ns falling against 0.6), the clock trunk rule (all 343
+trunk nets on Metal4 and Metal5 at double width away from their pins), hold cells (211, none at a macro input) and
+the four-state check. Its clock tree is the designed tree of `flow/clock_tree.tcl`: every register and macro clock
+pin is the same number of stages from its port, the groups of each level are cut at the macro rows, so that trunk
+nets cross a row only beside the macro columns, a center buffer among the top drivers is fed from the port, and a
+balance step weakens early drivers (runs `tree-3`, `route-11`). Against release 3.0 it has 211 hold cells instead of
+988, 56.7 mW instead of 68.3 (clock group 13.8 mW instead of 25.1), a latest `clk_core` arrival of 2.125 ns instead
+of 3.162 and a rising-edge skew of 0.287 ns instead of 0.604 on the sign-off extraction, with setup at +0.078 ns.
+The RTL, synthesis, floorplan and placement are release 3.0's; release 3.0 stays buildable from its commit
+`9d91bfc`, and `CLOCK_TREE=builder` selects its tree in the present flow, which was not run since the designed tree
+became the default.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Commit | Run |
 |---|---|---|---|---|
-| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.080 ns (`u_finish/gain_times[1][5]` to `u_finish/pcf[10]`) | 9d91bfc | release-3 |
-| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.855 ns | 9d91bfc | release-3 |
-| Hold, every corner and mode | slack not negative | +0.064 ns (fast) | 9d91bfc | release-3 |
-| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 9d91bfc | release-3 |
-| Latency, last index to pixel | at most 30 cycles | 29 cycles | 9d91bfc | release-3 |
-| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 9d91bfc | release-3 |
-| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 9d91bfc | release-3 |
-| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 57.8% final | 9d91bfc | release-3 |
-| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 55.9%, banks 44.6 to 45.0% | 9d91bfc | release-3 |
-| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 9d91bfc | release-3 |
-| Capacitance | Liberty limits | no pin over | 9d91bfc | release-3 |
-| Clock slew at the typical corner | at most 150 ps | 94.5 ps | 9d91bfc | release-3 |
-| Clock skew at the registers | at most 0.6 ns | 0.583 ns on global-route estimates (`clk_core` rising-edge registers and macros, own check), 0.604 ns on the sign-off extraction (run `skew-1`); 0.289 and 0.340 ns falling-edge | 9d91bfc | release-3, skew-1 |
-| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 1,186 carry the rule, and none has a Metal2 or Metal3 wire further than a gcell from its pins: passes (148 in release 2.0, run `release-2`) | 9d91bfc | release-3 |
-| Hold cells at macro inputs (finding 9) | none | none of 988 | 9d91bfc | release-3 |
-| Line and branch coverage | at least 90% | 100% and 100% | 9d91bfc | release-3 |
-| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 9d91bfc | release-3 |
-| IR drop | at most 3% | 0.18% (2.1 mV), static, fed at every TopMetal1 supply pin | 9d91bfc | release-3 |
-| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 9d91bfc | release-3 |
-| Antennas | no violation | none | 9d91bfc | release-3 |
-| Power | (recorded) | 68.3 mW at 7.518 ns on the workload's activity | 9d91bfc | release-3 |
-| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 9d91bfc | release-3 |
+| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.078 ns (`u_index/rd_valid` to `u_store/g_bank[4].u_sram/addr_fall[4]`) | 355e0cb | release-4 |
+| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.629 ns | 355e0cb | release-4 |
+| Hold, every corner and mode | slack not negative | +0.061 ns (fast) | 355e0cb | release-4 |
+| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 355e0cb | release-4 |
+| Latency, last index to pixel | at most 30 cycles | 29 cycles | 355e0cb | release-4 |
+| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 355e0cb | release-4 |
+| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 355e0cb | release-4 |
+| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 56.2% final | 355e0cb | release-4 |
+| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 55.9%, banks 44.6 to 45.0% | 355e0cb | release-4 |
+| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 355e0cb | release-4 |
+| Capacitance | Liberty limits | no pin over | 355e0cb | release-4 |
+| Clock slew at the typical corner | at most 150 ps | 121.2 ps | 355e0cb | release-4 |
+| Clock skew at the registers | at most 0.6 ns | 0.287 ns on the sign-off extraction (`clk_core` rising-edge registers and macros, own check); 0.143 ns falling-edge; sign-off's port skew 0.223 ns against 0.5 | 355e0cb | release-4 |
+| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 343 carry the rule, and none has a Metal2 or Metal3 wire further than a gcell from its pins: passes | 355e0cb | release-4 |
+| Hold cells at macro inputs (finding 9) | none | none of 211 | 355e0cb | release-4 |
+| Line and branch coverage | at least 90% | 100% and 100% | 355e0cb | release-4 |
+| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 355e0cb | release-4 |
+| IR drop | at most 3% | 0.09% (1.1 mV), static, fed at every TopMetal1 supply pin | 355e0cb | release-4 |
+| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 355e0cb | release-4 |
+| Antennas | no violation | none | 355e0cb | release-4 |
+| Power | (recorded) | 56.7 mW at 7.518 ns on the workload's activity (clock group 13.8 mW) | 355e0cb | release-4 |
+| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 355e0cb | release-4 |
 
-The figures of run `release-3` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
-own checks in the same `make signoff` (record `runs/release-3.rst`). The maximum transition on core nets is judged
+The figures of run `release-4` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
+own checks in the same `make signoff` (record `runs/release-4.rst`). The maximum transition on core nets is judged
 by the sign-off command's slew check (`electrical`) at every corner in both modes, and its figure is in that check's
-report. Synthesis, placement and the clock tree are those of release 2.0 (run `release-2`), byte for byte.
+report. Synthesis and placement are release 3.0's (run `release-3`), as the band densities are.
 
 ### Designed clock tree
 
-The default flow's tree against the targets set for it, from run `route-10` (commit `162c3e2`), with release 3.0's
-figures on the same basis:
+The targets set for the designed tree, from run `release-4`, with release 3.0's figures on the same basis (its skews
+and latest arrival on the sign-off extraction, run `skew-1`):
 
-| Target | Release 3.0 | Designed tree | Met |
+| Target | Release 3.0 | Release 4.0 | Met |
 |---|---|---|---|
-| SIGNOFF PASS and every own check | pass (own skew 0.604 ns on extraction) | fails port skew (0.543 ns against 0.5) and own skew | no |
-| Rising-edge skew on the extraction, at most 0.45 ns | 0.604 ns | 0.770 ns (0.426 ns in run `route-9`) | no |
-| Latest rising-edge arrival, 0.3 ns earlier than release 3.0 | 3.162 ns | 2.046 ns | yes |
-| Hold cells at most 400, none at a macro input | 988 | 251, none | yes |
-| Power at most 68.3 mW (clock group) | 68.3 mW (25.1) | 58.4 mW (15.4) | yes |
-| Setup `func` at least +0.05 ns, hold not negative | +0.080, +0.064 ns | +0.079, +0.045 ns | yes |
-| Clock slew at typical at most 150 ps, trunk rule | 94.5 ps, pass | 124.3 ps, pass | yes |
+| SIGNOFF PASS and every own check | pass (own skew 0.604 ns on extraction) | pass | yes |
+| Rising-edge skew on the extraction, at most 0.45 ns | 0.604 ns | 0.287 ns | yes |
+| Latest rising-edge arrival, 0.3 ns earlier than release 3.0 | 3.162 ns | 2.125 ns | yes |
+| Hold cells at most 400, none at a macro input | 988 | 211, none | yes |
+| Power at most 68.3 mW (clock group) | 68.3 mW (25.1) | 56.7 mW (13.8) | yes |
+| Setup `func` at least +0.05 ns, `shift` and hold not negative | +0.080, +0.855, +0.064 ns | +0.078, +0.629, +0.061 ns | yes |
+| Clock slew at typical at most 150 ps, trunk rule | 94.5 ps, pass | 121.2 ps, pass | yes |
+| Trunk pass ends with no trunk over the antenna ratio | three sessions | two sessions | yes |
 
 ## Hand-off
 
@@ -139,11 +135,12 @@ on the bus where the timer does not read it, is checked by the ECO itself (`ECO_
 signoff` judges the ECO's result, the flow variant `eco` (runs `eco-4` to `eco-6`, `eco-9`). Its trunk repair
 (`ECO_REPAIRS` with `trunks`, on with the trunk pass) routes the few trunk nets that the trunk pass left with lower
 wires again alone, with Metal2 and Metal3 kept to zones around their own pins and every other net held (9 in run
-`release-3`).
+`release-3`, 1 in run `release-4`).
 
 The clock trunk nets are routed first and alone after global routing (`TRUNK_PASS=1`, the default), with Metal2 and
 Metal3 kept to zones around their pins (`flow/trunk_route.tcl`, `flow/trunks.tcl`). A trunk over the antenna ratio
-gets diodes there, and the pass runs again in a new session (up to `TRUNK_PASSES`, 4; three in `release-3`). The
+gets diodes there, and the pass runs again in a new session (up to `TRUNK_PASSES`, 4; three in `release-3`, two
+in `release-4`). The
 trunks are then held through detailed routing (`flow/trunk_hold.tcl`), whose antenna repair for the other nets is
 left to the ECO. `TRUNK_PASS=0` routes the trunks with the rest, as release 2.0 did (148 of 1,186 with lower wires).
 
@@ -155,7 +152,9 @@ four-state reset check. Each has a `--selftest` that breaks its input and expect
 slow-corner SPEF of `make handoff` (`--spef`), and a SPEF that leaves any driven net without parasitics fails the
 check. Without `--spef`, on the earlier databases, it is timed on estimated parasitics. The clock tree is the designed tree of `flow/clock_tree.tcl`, built in a tree step of its own
 (`flow/clock_step.tcl`): every register and macro clock pin is the same number of stages from its port, the clock
-gates are copied into the leaves, and the tree step places the diodes of the long trunk nets (run `tree-2`).
+gates are copied into the leaves, the groups of each level are cut at the macro rows, and the tree step places the
+diodes of the long trunk nets (runs `tree-2`, `tree-3`). Its balance step (`flow/clock_tree_balance.tcl`) then
+weakens the drivers of early subtrees on the placement estimate.
 `CLOCK_TREE=builder` builds release 3.0's tree instead, the tree builder's own with the balance steps of
 `flow/clock_balance.tcl`.
 
@@ -163,14 +162,15 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 
 ## Open items
 
-- The designed clock tree's skew is not met (run `route-10`, `signoff/pending`). Its groups are cut with no regard
-  to the macro rows, and trunk nets, which may use only Metal4 and Metal5 while the macros block Metal4, detour
-  between the rows (a tap net of 819 um half perimeter took 2,556 um of route). Cutting each level within a row or
-  channel, with only the hubs' nets crossing at the column gap, or judging the cuts on global routing, was not tried.
-  Slowing early subtrees after the tree was tried and dropped (run `tree-2`).
-- The tree step's estimate of the clock latencies correlates at 0.75 with the extraction and reads the spread low
-  (0.244 ns against 0.770 in run `route-10`); global routing correlates at 0.99.
-- The falling-edge skew of the designed tree is 0.707 ns on the extraction (0.447 in `route-9`), over the limit too.
+- The tree step gives no diode to a trunk net under 200 um, and two branch nets of eight leaves went over the
+  antenna ratio in the trunk pass, which gave each a diode and ran a second session (run `release-4`). Each of them
+  then drives nine cells: the sign-off command counts diodes as capacitance and not as fanout, and the own clock
+  check lists the two nets as information. Keeping every trunk net to seven loads, or giving the branch nets their
+  diodes in the tree step, was not tried.
+- The balance step only weakens early drivers; it does not strengthen late ones, and the clock gates and inverters
+  keep their cells. It judges on the placement estimate, which correlates with global routing at 0.98 per pin once
+  the cuts follow the macro rows (run `tree-3`); the rising-edge skew on the extraction (0.287 ns) is 0.03 ns over
+  that at global routing.
 - FLW message IDs 940 to 945, 950 to 952, 956, 970 and 971 are each used by two files. The input and output loops of
   `scripts/handoff/compare.tcl` have the same shape and were left apart, since they time different checks.
 - The clock trunk rule passes since release 3.0, after five ways that did not (runs `trunk-1`, `trunk-2`, `route-8`,
@@ -180,8 +180,8 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
   from DEF and splicing the wires back (the sign-off command's notes on closing, section "ECOs") was not tried.
 - In release 2.0 sign-off's setup in `func` was 0.035 ns below the ECO's own figure on the worst path, a port path:
   the ECO's session loads both corners, where the port budgets count from another reference register than in
-  sign-off's one-corner sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`). In release
-  3.0 the two agree (+0.080 ns), on a path inside the finishing unit.
+  sign-off's one-corner sessions. The ECO sizes to 0.1 ns over zero to cover it (runs `eco-3a`, `eco-4`). In releases
+  3.0 and 4.0 the two agree (+0.080 and +0.078 ns), on paths inside the block.
 - DRC runs the kit's main decks. Its extra-rule decks are left out, as a release run leaves them out for a block of
   this size; one of them had no result after 89 minutes on one thread (run `route-2`), and the other five found
   nothing there.
