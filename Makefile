@@ -28,7 +28,7 @@ place_report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NA
 FLOORPLAN_INPUTS := $(RESULTS)/plan.mk constraints/shift.sdc \
 	flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl \
 	flow/keepout.tcl flow/pdn.tcl flow/checks.tcl
-GLOBAL_PLACE_INPUTS := flow/bands.tcl flow/place_setup.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/ties.tcl \
+GLOBAL_PLACE_INPUTS := flow/spares.tcl flow/bands.tcl flow/place_setup.tcl flow/global_place_done.tcl flow/scan_stitch.tcl flow/ties.tcl \
 	flow/reset_tree.tcl
 
 .DEFAULT_GOAL := gds

@@ -373,7 +373,11 @@ perimeter, is at most 24 fF. The clock gate has the output stage of ``sg13g2_buf
 corner reaches 150 ps near 35 fF. A free leaf under 9 fF, mostly a lone register, is a ``sg13g2_dlygate4sd1_1``,
 which has the same output stage and brings the leaf to the gates' delay. A trunk net that spans more than 200 um
 gets an ``sg13g2_antennanp`` beside each load, because a long Metal4 run to a single small gate exceeds the antenna
-ratio. The diodes count against the fanout limit, so such a net drives four cells.
+ratio. The diodes count against the fanout limit, so such a net drives four cells. A shorter net whose loads lie
+more than 100 um apart upright crosses the channel between two macro rows on one Metal4 trunk, and the small gate of
+a delay-cell leaf on it can exceed the ratio as well (two branch nets of run ``release-4`` took a diode in a second
+trunk pass and drove nine cells). The tree step puts a diode beside each such delay cell, and a group whose loads and
+diodes would exceed eight is cut in two first (run ``tree-4``).
 
 Equal stages leave a driver near the center, or with few or near loads, early. Once the constraints are read, the
 balance step of ``flow/clock_tree_balance.tcl`` goes down the levels from the spines to the leaves and gives each
@@ -433,6 +437,25 @@ edited, with every
 other wire held and checked unchanged. Antennas found after its routing are mended, and the nets of the
 diodes route in a session of their own. Where its own extraction of the result
 still shows a setup, hold or limit miss, a second round runs on its result.
+
+Spare cells
+-----------
+
+A block that stays in service as long as this one needs spare cells in its base layers, so that a change of a few
+gates can later be made in the metal layers alone. ``flow/spares.tcl`` creates them at the end of global placement,
+after the scan chains are stitched, when ``SPARES = 1``. It is off by default, because the placement with spares has
+not yet legalized (run ``spares-1``).
+
+Each cluster holds a two-input NAND and NOR, an inverter, a 2:1 mux, an XOR, an AOI21 and an OAI21 (``_1`` drives),
+an ``sg13g2_buf_8`` (the drive that the flow's repairs use most), an ``sg13g2_sdfrbp_1``, a free tie-high cell and
+two free antenna diodes, and the quarter of the clusters in the densest logic holds a second NAND and NOR. The
+inputs are tied low by tie cells of the cluster, up to eight pins a tie, on nets of their own, and the outputs are
+open. The spare flip-flop is held cleared by its tied reset and is a sink of ``clk_core``, so the tree step clocks it
+from a nearby leaf. The sites are a greedy cover of the row sites, sampled every second row and every 8 um, at
+135 um, so that every row site lies within 150 um (Manhattan) of a cluster that holds every kind, with 15 um left
+for sampling, the cluster's extent and legalization. Every spare but the flip-flop, the spares' tie cells and their
+nets are marked do-not-touch after global connection (which skips such cells), the tie merge passes them by, and
+they are fixed once legalized. They stay off the scan chains, which are stitched before the sites are known.
 
 Size
 ----

@@ -36,6 +36,12 @@ set ::tree_light_load 9.0
 # exceeds the antenna ratio. Diodes count against the fanout limit of eight, so such a net drives four cells.
 set ::tree_diode_span 200.0
 
+# A shorter net whose loads lie more than this apart upright, across the channel between two macro rows, runs one
+# Metal4 trunk past the delay cells of light leaves, whose small gates then exceed the ratio (two branch nets of run
+# release-4, mended in a second trunk pass). Each such delay cell gets a diode from the tree step, within the fanout
+# limit.
+set ::tree_light_reach 100.0
+
 proc dbu {value} {
   return [expr {round($value * $::tree_dbu)}]
 }
@@ -385,6 +391,8 @@ proc build_level {clock level cell items} {
   foreach group [bisect $items $::tree_fanout] {
     if {[span $group] > $::tree_diode_span} {
       lappend groups {*}[bisect $group [expr {$::tree_fanout / 2}]]
+    } elseif {[llength $group] + [llength [light_loads $group]] > $::tree_fanout} {
+      lappend groups {*}[bisect $group [expr {$::tree_fanout / 2}]]
     } else {
       lappend groups $group
     }
@@ -394,10 +402,38 @@ proc build_level {clock level cell items} {
   foreach group $groups {
     lassign [driver_site $group] x y
     set inst [drive clock_${level}_${clock}_$number $cell $x $y [lmap item $group {lindex $item 0}]]
+    set net [[output_of $inst] getNet]
+    foreach iterm [light_loads $group] {
+      diode_beside $iterm $net
+    }
     lappend drivers [list [$inst findITerm A] $x $y]
     incr number
   }
   return $drivers
+}
+
+# delay-cell leaves of a net that crosses a channel upright
+proc light_loads {group} {
+  set ys [lmap item $group {lindex $item 2}]
+  if {[span $group] > $::tree_diode_span || \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $::tree_light_reach} {
+    return {}
+  }
+  set loads {}
+  foreach item $group {
+    set iterm [lindex $item 0]
+    if {[[[$iterm getInst] getMaster] getName] eq $::tree_light_leaf_cell} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc diode_beside {iterm net} {
+  lassign [iterm_center $iterm] x y
+  set diode [new_cell [[$iterm getInst] getName]_diode $::tree_diode_cell [expr {$x + 2.0}] $y]
+  [$diode findITerm A] connect $net
+  incr ::tree_diodes
 }
 
 # a diode beside each load of a long trunk net
@@ -420,14 +456,9 @@ proc protect_trunk {net} {
     return
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::tree_diode_cell} {
+      diode_beside $iterm $net
     }
-    lassign [iterm_center $iterm] x y
-    set name [[$iterm getInst] getName]_diode
-    set diode [new_cell $name $::tree_diode_cell [expr {$x + 2.0}] $y]
-    [$diode findITerm A] connect $net
-    incr ::tree_diodes
   }
 }
 

@@ -58,6 +58,13 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+# Spare cells for metal-only changes (flow/spares.tcl). With SPARES = 1 every row site lies within SPARE_REACH
+# (Manhattan) of a cluster holding every kind, planned SPARE_MARGIN nearer for legalization and the cluster's own
+# extent. They are off by default, because the placement with them has not legalized yet (run spares-1).
+export SPARES ?= 0
+export SPARE_REACH = 150
+export SPARE_MARGIN = 15
+export SPARE_CLOCK = clk_core
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # buffering moves leave chains, which flow/place_repair.tcl removes again

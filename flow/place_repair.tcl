@@ -28,3 +28,10 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement
+
+# spares stay where they were legalized
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIXED
+  }
+}

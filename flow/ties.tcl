@@ -26,7 +26,7 @@ proc input_pins {net} {
 set bins [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [output_net $inst]

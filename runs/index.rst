@@ -62,6 +62,8 @@ route-10   162c3e2    make signoff, clean +0.079    0.00      +0.045    0       
 tree-3     see record clock tree                                                                   `tree-3.rst`_
 route-11   d4dfacb    make signoff, clean +0.078    0.00      +0.061    0        0     831,841     `release-4.rst`_
 release-4  355e0cb    make signoff, clean +0.078    0.00      +0.061    0        0     831,841     `release-4.rst`_
+tree-4     see record trunk pass                                                                   `tree-4.rst`_
+spares-1   see record detailed placement  -4.149    -2451.0                                        `spares-1.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -116,3 +118,5 @@ names them.
 .. _route-10.rst: route-10.rst
 .. _tree-3.rst: tree-3.rst
 .. _release-4.rst: release-4.rst
+.. _tree-4.rst: tree-4.rst
+.. _spares-1.rst: spares-1.rst

@@ -27,6 +27,7 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp_\w+")
 ANY_FLOP = re.compile(r"sg13g2_s?df\w+")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)\w*")
+SPARE_FLOP = re.compile(r"spare_\w+")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d*'[bBdDhH][0-9a-fA-FxXzZ_]+|\d+|[^\s\w]")
 
@@ -282,13 +283,22 @@ def describe_chains(netlist):
     return chains
 
 
-# flip-flops that no traced chain reaches, as left behind by a chain that skips a loop of its own flops
+# flip-flops that no traced chain reaches, as left behind by a chain that skips a loop of its own flops. The spare
+# flip-flops are off the chains by design, so they are counted apart.
 def stray_flops(netlist, chains):
     if any("error" in info for info in chains.values()):
         return []
     chained = {flop.name for info in chains.values() for flop in info["flops"]}
     return sorted(instance.name for instance in netlist.instances.values()
-                  if ANY_FLOP.fullmatch(instance.cell) and instance.name not in chained)
+                  if ANY_FLOP.fullmatch(instance.cell) and instance.name not in chained
+                  and not SPARE_FLOP.fullmatch(instance.name))
+
+
+def spare_flops(netlist, chains):
+    chained = {flop.name for info in chains.values() if "error" not in info for flop in info["flops"]}
+    return sum(1 for instance in netlist.instances.values()
+               if ANY_FLOP.fullmatch(instance.cell) and SPARE_FLOP.fullmatch(instance.name)
+               and instance.name not in chained)
 
 
 def report_strays(strays):
@@ -425,6 +435,7 @@ def check(database, out, seconds, netlist_path=None):
     if len(lengths) > 1 and lengths[-1] - lengths[0] > 1:
         print(f"  note: clk_core chain lengths range from {lengths[0]} to {lengths[-1]}")
     report_strays(strays)
+    print(f"  note: {spare_flops(netlist, chains)} spare flip-flops are on no chain, as intended")
     return failed, strays, cycles
 
 

@@ -162,11 +162,20 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 
 ## Open items
 
-- The tree step gives no diode to a trunk net under 200 um, and two branch nets of eight leaves went over the
-  antenna ratio in the trunk pass, which gave each a diode and ran a second session (run `release-4`). Each of them
-  then drives nine cells: the sign-off command counts diodes as capacitance and not as fanout, and the own clock
-  check lists the two nets as information. Keeping every trunk net to seven loads, or giving the branch nets their
-  diodes in the tree step, was not tried.
+- Release 5.0 is not built. It is to carry spare cells in the base layers, a metal-only ECO stage tried once on
+  them, and early timing models that no arc makes optimistic. Of these, only the spares' placement script is on
+  main, and it is off (`SPARES = 0`): with it on, legalization moved the cells 50.5 um on average instead of 3.0 and
+  setup repair ended at -4.149 ns, with five repair buffers left unplaced (run `spares-1`); the cause was not found.
+  The early models of release 4.0 give clock-to-output times later than the block's shortest path, at `smp_ready`
+  by 0.251 ns at the slow corner and 0.103 ns at the fast corner, elsewhere by up to 0.083 ns, and `scan_out` in
+  `shift` up to 0.025 ns; they are optimistic for a hold check in the chip, and their input checks are 1 to 3 ps
+  optimistic as well (`idx_data[0]` setup, `bus_in_data[0]` hold). The model comparison takes bit 0 of a few buses
+  only. A coverage check for the spares, a list of them for the hand-off and the metal-only stage do not exist yet.
+- Since commit `355e0cb` the tree step gives a diode to each delay-cell leaf of a trunk net whose loads lie more than
+  100 um apart upright, where two branch nets of release 4.0 went over the antenna ratio and then drove nine cells.
+  On release 4.0's placement the trunk pass then ends in its first session with no net over the ratio and no clock
+  net driving more than eight cells (run `tree-4`). This tree has not been routed in detail or signed off, so
+  `make signoff` on main is not the release 4.0 block, which stays buildable from commit `355e0cb`.
 - The balance step only weakens early drivers; it does not strengthen late ones, and the clock gates and inverters
   keep their cells. It judges on the placement estimate, which correlates with global routing at 0.98 per pin once
   the cuts follow the macro rows (run `tree-3`); the rising-edge skew on the extraction (0.287 ns) is 0.03 ns over
