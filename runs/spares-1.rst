@@ -35,9 +35,24 @@ not place five repair buffers of the lane band::
     [INFO DPL-0034] Detailed placement failed on the following 5 instances:
     [ERROR DPL-0036] Detailed placement failed.
 
-The step took 24.5 minutes instead of 3.5. The cause of the large displacement was not found: about 4% more cells
-should not move the rest by 50 um. It was not tested whether the legalizer holds cells marked do-not-touch in
-place, or how the clusters lie against the band fences; both come next, with a picture of the legalized placement.
+The step took 24.5 minutes instead of 3.5. Legalizing the resized database again alone, and once more with the
+spares' do-not-touch marks cleared, gave the same displacement both times, so the marks are not the cause. Taken by
+band, the displacement is the lane band's alone:
+
+============ ======== ============ =================
+Band         Cells    Mean (um)    Moved over 50 um
+============ ======== ============ =================
+lane         17,862   125.9        13,835
+lane spares  425      126.9        337
+north        363      23.4         30
+no band      2,827    8.0          55
+south        16,020   3.1          0
+west         7,492    2.7          0
+bank fences  160-171  2.5 to 2.9   0
+============ ======== ============ =================
+
+The cause within the lane band was not found; it is the next thing to look at, with a picture of the legalized
+placement.
 
 Unchanged
 ---------
