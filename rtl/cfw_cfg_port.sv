@@ -22,6 +22,8 @@ module cfw_cfg_port (
   logic idle;
   logic take;
   logic done;
+  logic req_level_next;
+  logic releasing_next;
 
   // core reset, asserted and released on reg_clk
   cfw_sync u_core_reset (
@@ -41,10 +43,20 @@ module cfw_cfg_port (
     .q     (ack_seen)
   );
 
-  // handshake steps
-  assign idle = !req_level && !releasing;
+  // handshake steps; held_we, held_addr and held_wdata have no reset and the core reads them, so their load enable
+  // comes from the single flop idle, which the port reset can only lower
   assign take = idle && cfg_req;
   assign done = req_level && ack_seen;
+  assign req_level_next = take || (req_level && !done);
+  assign releasing_next = done || (releasing && ack_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= !req_level_next && !releasing_next;
+    end
+  end
 
   // request held for the core
   always_ff @(posedge clk) begin
@@ -59,20 +71,10 @@ module cfw_cfg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_level <= 1'b0;
-    end else if (take) begin
-      req_level <= 1'b1;
-    end else if (done) begin
-      req_level <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       releasing <= 1'b0;
-    end else if (done) begin
-      releasing <= 1'b1;
-    end else if (!ack_seen) begin
-      releasing <= 1'b0;
+    end else begin
+      req_level <= req_level_next;
+      releasing <= releasing_next;
     end
   end
 

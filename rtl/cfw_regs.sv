@@ -25,6 +25,7 @@ module cfw_regs (
   logic        port_reset;
   logic        req_seen;
   logic        access;
+  logic        loaded;
   logic        write;
   logic        window_even;
   logic        window_in_range;
@@ -52,17 +53,23 @@ module cfw_regs (
     .q     (req_seen)
   );
 
-  // held_we, held_addr and held_wdata are stable while req_seen is high
-  assign access = req_seen && !ack_level;
-  assign write = access && held_we;
-
+  // One access per request, in the cycle after req_seen rises, then the acknowledge level in the cycle after that.
+  // read_data has no reset and the register port takes it, so its load enable is the single flop access, which the
+  // core reset can only lower, and ack_level rises one edge after the load. held_we, held_addr and held_wdata are
+  // stable while req_seen or access is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      access <= 1'b0;
+      loaded <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      ack_level <= req_seen;
+      access <= req_seen && !access && !loaded && !ack_level;
+      loaded <= access;
+      ack_level <= req_seen && (loaded || ack_level);
     end
   end
+
+  assign write = access && held_we;
 
   // write checks, WINDOW on the whole word (0x402 is ignored although its bits 8:0 read 2)
   assign window_even = !held_wdata[0];

@@ -59,13 +59,16 @@ if [ "${1:-ci}" = "signoff" ]; then
   step clocks python3 scripts/clock_checks.py --odb "$final" \
     --spef "build/handoff/$variant/seacoast_cfw_slow_1p08V_125C.spef" --out "$out/clocks"
   step hold-cells python3 scripts/hold_cells.py "$final"
-  step xcheck scripts/xcheck.sh "$out/xcheck"
+  step xcheck scripts/directed.sh xcheck "$out/xcheck"
+  step reset-access scripts/directed.sh reset_access "$out/reset_access"
 else
   step model python3 model/test_model.py
   step cases regenerate_cases
   step signoff signoff_only
-  step xcheck scripts/xcheck.sh "$out/xcheck"
-  step xcheck-selftest scripts/xcheck.sh --selftest "$out/xcheck_selftest"
+  step xcheck scripts/directed.sh xcheck "$out/xcheck"
+  step xcheck-selftest scripts/directed.sh --selftest xcheck "$out/xcheck_selftest"
+  step reset-access scripts/directed.sh reset_access "$out/reset_access"
+  step reset-access-selftest scripts/directed.sh --selftest reset_access "$out/reset_access_selftest"
   step flow make --no-print-directory place-global NUM_CORES="$jobs"
   step flow-selftest make --no-print-directory check-flow-selftest
   step floorplan make --no-print-directory check-floorplan
