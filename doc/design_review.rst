@@ -82,3 +82,18 @@ timed at the slow and fast corners with the edge uncertainty in force. Every set
 half-cycle paths into the falling-edge enable registers, which missed by up to 0.21 ns in run ``route-5``, start from
 the rising-edge enable registers beside each macro. The band densities of finding 8 are those of the placement of
 run ``release-3`` (``placed_bands.txt``), which release 4.0 keeps: west 46.7%, lane 46.7%, south 55.9%.
+
+Later findings
+--------------
+
+== ================================================ ======== ========================================== ==========================================
+#  Failing case                                     Severity Fix                                        Covered by
+== ================================================ ======== ========================================== ==========================================
+14 A read acknowledged across a core reset can      high     Every register without reset that the      Bench ``tb/cfw_reset_access.sv`` with
+   return a value the register never held. The               other domain reads loads only from one     forced reset arrival, in CI and
+   read data loaded on ``req_seen && !ack_level``,           flop that its own domain's reset clears:   ``make signoff``. Its self-test puts the
+   and a core reset that reaches ``ack_level``               ``access`` in the core, ``idle`` in the    old enables back and sees it fail.
+   first makes that enable pulse while the                   front end. The acknowledge level rises
+   registers are cleared. The held request had the           one edge after the read data loads.
+   same fault against the port reset.
+== ================================================ ======== ========================================== ==========================================

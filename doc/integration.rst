@@ -105,12 +105,13 @@ synchronizer in its own domain, and must be held low for at least 4 ``reg_clk`` 
 ======================== ===================================================================================
 Reset alone              Effect (:doc:`interface`, section "Resets")
 ======================== ===================================================================================
-``rst_core_n``           ``smp_ready``, ``idx_ready`` and ``pix_valid`` are low until 2 ``clk_core`` edges after
-                         the release. The firing and every pixel in flight are lost, ENABLE returns to 0, and a
-                         pending register request is carried out once after the release.
-``rst_reg_n``            ``cfg_ack`` is low and ``cfg_req`` is ignored until 2 ``reg_clk`` edges after the
-                         release. The core keeps running, and an access that it had taken completes without an
-                         acknowledge.
+``rst_core_n``           ``smp_ready``, ``idx_ready`` and ``pix_valid`` are low through the second ``clk_core``
+                         edge after the release. The firing and every pixel in flight are lost, ENABLE returns to
+                         0, and a pending register request is carried out once and acknowledged within 8
+                         ``reg_clk`` cycles of the release.
+``rst_reg_n``            ``cfg_ack`` is low and ``cfg_req`` is ignored through the third ``reg_clk`` edge after
+                         the release, so a request can be taken from the fourth. The core keeps running, and an
+                         access that it had taken completes without an acknowledge.
 ======================== ===================================================================================
 
 The pass-through bus has no reset and is not stopped by either reset. The reset inputs are timed from their own

@@ -57,6 +57,8 @@ Firing
 A firing has an acquisition phase and an imaging phase. The values of WINDOW, PIXELS and GAIN that the registers
 hold before the edge of the firing's first sample transfer are taken for the whole firing.
 
+Software changes WINDOW and PIXELS only while ENABLE is 0 and STATE reads 0.
+
 1. Idle. ``smp_ready`` equals CTRL.ENABLE and ``idx_ready`` is low. The firing starts with the first sample
    transfer. Clearing ENABLE while a firing runs does not stop it, and no later firing starts.
 2. Acquisition. The block accepts exactly 16 x WINDOW/2 sample beats, channel 0 first. ``smp_ready`` stays high
@@ -67,7 +69,9 @@ hold before the edge of the firing's first sample transfer are taken for the who
    channel 15 reaches its memory at the edge of the first index transfer, one edge before the first read.
 4. Imaging. ``idx_ready`` is high, except where output credit runs out, until 4 x PIXELS index beats have been
    transferred. Four consecutive beats form one pixel, beat 0 first.
-5. The firing ends in the cycle after its last pixel has entered the output FIFO, and the block returns to idle.
+5. The firing ends at the 29th rising edge after its last index transfer, one edge after its last pixel has entered
+   the output FIFO, and the block returns to idle, so the first sample of the next firing can be transferred from the
+   30th edge.
 
 An index beat transferred in the first cycle in which ``idx_ready`` is high reads the samples of the firing that
 has just been acquired, channel 15 included.
@@ -82,13 +86,13 @@ The latency of a pixel is the number of ``clk_core`` cycles from the edge of its
 which ``pix_valid`` is first high for it. It is exactly 29 cycles for a pixel that meets no back-pressure, which
 means that the output FIFO is empty when the pixel reaches it and ``pix_ready`` is high.
 
-The output FIFO holds 9 pixels, eight entries and the output register. ``idx_ready`` is low in the cycle before beat 0 of a pixel would be transferred if
-the pixel could not find room in the FIFO. A pixel holds its place from the transfer of its beat 0 until it leaves
-the FIFO. With ``pix_ready`` always high and ``idx_valid`` always high, a pixel leaves every 4 cycles (33.25
-Mpixel/s).
+The output FIFO holds 9 pixels, eight entries and the output register. ``idx_ready`` is low in the cycle before
+beat 0 of a pixel would be transferred if the pixel could not find room in the FIFO. A pixel holds its place from the
+transfer of its beat 0 until it leaves the FIFO. After a transfer, a pixel waiting in the FIFO is offered in the next
+cycle. With ``pix_ready`` always high and ``idx_valid`` always high, a pixel leaves every 4 cycles (33.25 Mpixel/s).
 
-An index of WINDOW or more reads a sample of I = Q = 0 and sets STATUS.OOW. Indices in a beat are otherwise
-independent: any index may repeat.
+An index of WINDOW or more reads a sample of I = Q = 0 and sets STATUS.OOW at the next ``clk_core`` edge. Indices
+in a beat are otherwise independent: any index may repeat.
 
 Pass-through bus
 ----------------
@@ -111,7 +115,8 @@ Addr   Name     Bits   Access Reset    Meaning
 0x02   PIXELS   15:0   RW     1        pixels per firing; a write whose bits 15:0 are 0 is ignored
 0x03   GAIN     15:0   RW     0x1BB6   phase coherence gain, 12 fraction bits
 0x04   STATUS   0      W1C    0        OOW: an index of WINDOW or more was read
-0x04   STATUS   2:1    RO     0        STATE: 0 idle, 1 acquisition, 2 drain, 3 imaging
+0x04   STATUS   2:1    RO     0        STATE: 0 idle, 1 acquisition, 2 drain, 3 imaging, until the
+                                       firing ends
 ====== ======== ====== ====== ======== ===============================================================
 
 Unused bits read as 0. Writing 1 to STATUS.OOW clears it. If the same cycle sets and clears OOW, it stays set.
@@ -128,8 +133,10 @@ Both sides sample on rising edges of ``reg_clk``.
 3. The access is carried out in ``clk_core`` and ``cfg_ack`` is high for exactly one cycle afterwards, with
    ``cfg_rdata`` valid in that cycle after a read. With both clocks running at their rates and neither reset
    asserted, ``cfg_ack`` is high within 8 ``reg_clk`` cycles of the request being taken.
-4. The requester lowers ``cfg_req`` in the cycle after ``cfg_ack``. The port is idle again no earlier than 3
-   cycles after ``cfg_ack``, so a request that stays high is taken again.
+4. The requester lowers ``cfg_req`` in the cycle after ``cfg_ack``, or keeps it high with the next request's
+   ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The port is idle again 3 cycles after ``cfg_ack``, never earlier and,
+   with both clocks at their rates and neither reset asserted, never later, so a request that stays high is taken at
+   the third rising edge after the one at which ``cfg_ack`` is high.
 
 A write takes effect in ``clk_core`` before its acknowledge. A read returns the register's value in the
 ``clk_core`` cycle of the access.
@@ -138,26 +145,33 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Each reset is
-held low for at least 4 ``reg_clk`` cycles, and both clocks keep running while either reset is low. In ``test_mode``
-the synchronizers are bypassed.
+held low for at least 4 ``reg_clk`` cycles, and both clocks keep running while either reset is low. Either clock may
+stop between two of its rising edges while neither reset is low, and the block resumes when it runs again. In
+``test_mode`` the synchronizers are bypassed, and the edge counts below apply with ``test_mode`` low.
 
 Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 
-- ``smp_ready``, ``idx_ready`` and ``pix_valid`` are low from the assertion until 2 ``clk_core`` edges after the
-  release. Every register returns to its reset value, the firing is abandoned, and pixels in flight and in the FIFO
-  are lost. ENABLE is 0 afterwards, so ``smp_ready`` stays low until CTRL is written.
+- ``smp_ready``, ``idx_ready`` and ``pix_valid`` are low from the assertion through the second ``clk_core`` edge
+  after the release. Every register returns to its reset value, the firing is abandoned, and pixels in flight and in
+  the FIFO are lost. ENABLE is 0 afterwards, so ``smp_ready`` stays low until CTRL is written.
 - The register port holds its request. An acknowledge that was already crossing when the reset was asserted may
   still give ``cfg_ack`` within 3 ``reg_clk`` cycles of the assertion. From then on until the core reset ends, no
   ``cfg_ack`` is given. A request that is pending at the release is carried out once, on the registers' reset values,
-  and acknowledged.
+  and acknowledged within 8 ``reg_clk`` cycles of the release.
 - The register port's own state is kept, and requests are taken as usual.
 
 Register port reset alone (``rst_reg_n`` low, ``rst_core_n`` high):
 
-- ``cfg_ack`` is low and ``cfg_req`` is ignored from the assertion until 2 ``reg_clk`` edges after the release.
-- The core keeps running. An access that the core had already taken completes without an acknowledge, exactly once
-  and in full. An access that it had not taken is dropped. A write is never applied in part.
+- ``cfg_ack`` is low and ``cfg_req`` is ignored from the assertion through the third ``reg_clk`` edge after the
+  release, so a request can be taken from the fourth.
+- The core keeps running. The core takes an access at the first or second ``clk_core`` edge after the port took it,
+  or after the second ``clk_core`` edge following a core reset release when that is later. An access that the core
+  had already taken completes without an acknowledge, exactly once and in full. An access that it had not taken is
+  dropped. A write is never applied in part.
 - After the release, a request that is high is taken like any other.
+
+Both resets asserted together, as at power-up, return every register to its reset value and drop a request in
+flight. Between the two releases the rules for the reset that is still asserted apply.
 
 The reset of one domain is carried into the other domain through two flops that assert and release it
 synchronously, and it acts there only as a synchronous clear of the handshake synchronizers. No register is ever

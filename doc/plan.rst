@@ -126,8 +126,9 @@ i   T(i)  i   T(i)  i   T(i)  i   T(i)
 2   2555  5   326   8   41    11  5
 === ===== === ===== === ===== === =====
 
-T(i) is atan(2^-i) in units of pi/32768, rounded. The two guard bits are few for small vectors, so a sample of
-magnitude below 64 carries a phase error of up to 27 LSB, and below 4 of up to 112 LSB. Such samples are noise.
+T(i) is atan(2^-i) in units of pi/32768, rounded. Over every 12-bit I and Q, against the exact angle, the phase
+error is at most 9 LSB for a sample of magnitude 64 or more, 27 LSB from 16 to 64, 53 LSB from 4 to 16 and 112 LSB
+below 4. The two guard bits are few for small vectors, but samples of such small magnitude are noise.
 
 Reduction
 ---------
@@ -249,9 +250,11 @@ Clocks, resets and modes
 ``clk_core`` drives the datapath, the store, the register file and the bus stages. ``reg_clk`` drives only the
 register port's front end. A register request crosses as a four-phase level handshake. The request level passes a
 two-flop ``cfw_sync`` into ``clk_core``, while the front end holds address, write data and write enable stable, which
-makes them a qualified crossing. The core carries out the access once on the rising request, holds the read data,
-and raises the acknowledge level, which returns through a second ``cfw_sync``. The held address, data and read data
-registers have no reset.
+makes them a qualified crossing. The core carries out the access once, one edge after the synchronized request
+rises, holds the read data, and raises the acknowledge level one edge after that, which returns through a second
+``cfw_sync``. The held address, data and read data registers have no reset, and the other domain reads them, so each
+loads only from a single flop that its domain's reset clears (``access`` in the core, ``idle`` in the front end). An
+asynchronous reset can then only stop a load, never start one, whatever the order in which it reaches the flops.
 
 Each reset is asserted asynchronously in its own domain and released through ``cfw_reset_sync``. Each is also carried
 into the other domain by a ``cfw_sync`` that asserts and releases it synchronously, where it only clears the

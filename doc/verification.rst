@@ -2,8 +2,8 @@ Verification
 ============
 
 The block is verified against the specification (:doc:`plan`) and the interface (:doc:`interface`) by a bit-exact
-reference model, a self-checking top-level testbench, the sign-off command's coverage and mutation checks, and a
-short four-state simulation. Figures below name the run in ``runs/`` that gave them.
+reference model, a self-checking top-level testbench, the sign-off command's coverage and mutation checks, and
+short directed simulations. Figures below name the run in ``runs/`` that gave them.
 
 Reference model
 ---------------
@@ -85,11 +85,12 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage of the RTL under the bench and draws mutants of the RTL. In run
-``tb-2`` (the RTL of commit ``bfa21e3`` and the bench of this page) coverage was 601 of 601 lines and 156 of 156
-branches, and the bench caught 29 of 30 mutants of the general draw (96.7%) and 18 of 20 of the control draw (90%).
-Mutants 7 (the registered enable of macro 6 stuck at 1) and 92 (the clock gate enable of CORDIC lane 0 stuck at 1)
-were set aside by the command's own rule and redrawn. Each of the three survivors was also written by hand into a copy
-of the RTL, where the bench passed all twelve runs, and none of them changes a port:
+``access-1`` (the RTL of commit ``1f1637b`` and the bench of this page) coverage was 603 of 603 lines and 152 of 152
+branches, and the bench caught 29 of 30 mutants of the general draw (96.7%) and 20 of 20 of the control draw, where
+the command proved mutant 99 (the front end's ``releasing`` flag without reset) equivalent. Mutants 7 (the registered
+enable of macro 6 stuck at 1), 92 (the clock gate enable of CORDIC lane 0 stuck at 1) and 100 (bit 3 of the
+acquisition's drain counter stuck at 1 at its decrement) were set aside by the command's own rule and redrawn. The
+one survivor changes no port:
 
 === ===================================================== ======================================================
 #   Mutant                                                Why no port-level test sees it
@@ -97,39 +98,17 @@ of the RTL, where the bench passed all twelve runs, and none of them changes a p
 5   the clock gate of magnitude root stage 5 takes an     The stage loads half a cycle early from a stage that
     inverted clock at the cell's CLK pin                  holds its value for four cycles, so every pixel is
                                                           unchanged. Only the clock rule and the timing change.
-99  bit 3 of the acquisition's drain counter stuck at 1   The delay line steps in all 12 cycles of the drain in
-    at the input of its decrement                         place of 8. The extra steps move only empty beats.
-101 the register port's ``releasing`` flag has no reset   Every register port reset clears the flag at its
-                                                          first ``reg_clk`` edge.
 === ===================================================== ======================================================
 
-- Mutant 5. Stage s of the magnitude root loads at edge 9 + 2s, so stage 5 loads at edge 19 from stage 4, which
-  loaded at edge 17 and loads again at edge 21 at the earliest. With CLK inverted the cell's latch takes the enable
-  while ``clk_core`` is high and the gated clock is high while ``clk_core`` is low, so the stage loads at the falling
-  edge in the middle of cycle 18. It takes the same value, and stage 6 reads it only at edge 21. A pixel takes four
-  index beats, so pixels are at least four cycles apart and stage 4 never changes between the two load times. The
-  fault turns the paths into and out of the stage into half-cycle paths, which only timing analysis and the
-  assertions below can see.
-- Mutant 99. The counter is loaded with 8 at the last sample transfer and then counts 7, 14, 13 and so on, so it
-  never reaches 0 and every cycle of the drain is a drain step. The drain ends on the filter's last write word, not
-  on the counter, so ``idx_ready`` rises at the same edge. A probe in the copy counted 12 drain steps for each drain
-  against 8 in the RTL. The extra steps come after the last beat of channel 15 has passed the centre tap, so no
-  filter stage becomes valid and the write stage, which loads only on a write word, stays as it is. They only push
-  older beats of channel 15 out of the line. The next firing never uses those beats, because a tap is taken only
-  from a beat of the centre beat's channel, and by the time a beat of its own channel 15 reaches the centre every
-  beat in the line belongs to the new firing.
-- Mutant 101. The flag is set by the acknowledge and cleared once the acknowledge synchronizer is low. A register
-  port reset holds that synchronizer and the request level low, so the flag is cleared at the first ``reg_clk`` edge
-  inside the reset. Outside ``test_mode`` the reset synchronizer holds the port's reset low across at least two
-  ``reg_clk`` edges after any assertion, however short, and in ``test_mode`` the interface's minimum of 4 ``reg_clk``
-  cycles gives four edges. Until that edge the flag only stops
-  the port from loading its held address and data, which are loaded again when the next request is taken. In run
-  ``reg_reset`` the flag was still set when the reset arrived in 20 of the sweep's resets, and no port changed.
-
-The earlier draw of runs ``fn-2`` and ``tb-1`` left survivors 3, 6 and 100, with 104 set aside. Numbers 6 and 100
-were faults of the same kinds as the present 5 and 101. Faults of the kinds of 3 (a macro's read enable ignoring the
-index transfer) and 104 (a CORDIC lane's clock gate always enabled) were written by hand into the present RTL in run
-``tb-2``, and they still change no port (see below).
+Stage s of the magnitude root loads at edge 9 + 2s, so stage 5 loads at edge 19 from stage 4, which loaded at edge 17
+and loads again at edge 21 at the earliest. With CLK inverted the cell's latch takes the enable while ``clk_core`` is
+high and the gated clock is high while ``clk_core`` is low, so the stage loads at the falling edge in the middle of
+cycle 18. It takes the same value, and stage 6 reads it only at edge 21. A pixel takes four index beats, so pixels
+are at least four cycles apart and stage 4 never changes between the two load times. The fault turns the paths into
+and out of the stage into half-cycle paths, which only timing analysis and the assertions below can see. In run
+``tb-2`` the fault was written by hand into a copy of the RTL, where the bench passed all twelve runs. Faults of the
+kinds of a macro's read enable ignoring the index transfer and a CORDIC lane's clock gate always enabled, survivors of
+earlier draws, were written by hand in the same run, and they change no port either (see below).
 
 The mutants check takes the RTL as Yosys reads it, without assertions, so the assertions in the RTL cannot catch a
 mutant there. The clock-gating and macro-enable rules of the specification ("Clocks, resets and modes") are checked by
@@ -162,16 +141,35 @@ CLK pin of the clock gate of magnitude root stage 5 inverted    ``a_rise_with_cl
 (mutant 5)                                                      once the run continued past the first failure
 =============================================================== =============================================
 
-Four-state simulation
----------------------
+Directed simulations
+--------------------
 
-``scripts/xcheck.sh`` simulates the RTL in Icarus Verilog 13 with the kit's cell and macro models and
-``tb/cfw_xcheck.sv``. Every input starts unknown, both resets are held with the valids low and the data inputs
-unknown, and after the release no control output (``smp_ready``, ``idx_ready``, ``pix_valid``, ``bus_out_valid``,
-``cfg_ack``, ``scan_out``) may be unknown on any edge for 300 ``reg_clk`` cycles. Its self-test removes the reset of
-the acquisition sequencer's state in a copy of the RTL and expects the check to fail on ``smp_ready``. The check covers
+``scripts/directed.sh`` simulates the RTL in Icarus Verilog 13 with the kit's cell and macro models and one of two
+benches, in CI and in ``make signoff``. Each bench has a self-test that mutates a copy of the RTL and expects the
+bench to fail with a given line.
+
+In the four-state check (``tb/cfw_xcheck.sv``) every input starts unknown, both resets are held with the valids low
+and the data inputs unknown, and after the release no control output (``smp_ready``, ``idx_ready``, ``pix_valid``,
+``bus_out_valid``, ``cfg_ack``, ``scan_out``) may be unknown on any edge for 300 ``reg_clk`` cycles. Its self-test
+removes the reset of the acquisition sequencer's state and expects the check to fail on ``smp_ready``. The check covers
 reset and the idle block only, and it cannot see an unknown reset net, since an RTL process with an unknown reset
 takes its functional branch.
+
+The reset-access bench (``tb/cfw_reset_access.sv``) runs both clocks at their rates and forces one reset arrival
+late, which a zero-delay simulation otherwise never shows:
+
+- A read of GAIN is acknowledged across a core reset. While its acknowledge is in the front end's first
+  synchronizer stage, ``rst_core_n`` falls 0.1 ns before a ``clk_core`` edge and reaches the request synchronizer's
+  second stage 0.3 ns after the other flops. An acknowledge given before the release must carry the value written
+  before the read, and one given after it GAIN's reset value.
+- A write of GAIN is taken by the core's first synchronizer stage, ``clk_core`` then stops between two edges with
+  neither reset low and runs again 2 ns before ``rst_reg_n`` falls, and the requester offers a write of PIXELS during
+  the port reset. Afterwards GAIN must read the value taken and PIXELS its old value.
+
+Its self-test puts back, one at a time, the load enables that combine two reset-cleared flops (``req_seen &&
+!ack_level`` for the read data, ``!req_level && !releasing`` for the held request). On the RTL of commit ``2a95dba``,
+which had both, the bench read 0x1BB6 for 0x1234 and found PIXELS written from the offered request. The bench covers
+these two orders of arrival only; reset-domain crossings are not searched otherwise.
 
 Netlists
 --------
@@ -191,7 +189,7 @@ Not covered
 
 - The bench raises ``scan_en`` only in the mode change, where the RTL has no chains to shift. Shift on the chains is
   simulated only on the netlist, by the scan shift script, and capture in test mode is not checked at all.
-- The interface gives no exact time for ``cfg_ack`` after a reset is released. The bench allows 12 ``reg_clk``
-  cycles.
+- The interface bounds the ``cfg_ack`` of a request left pending by a core reset at 8 ``reg_clk`` cycles after the
+  release, and the bench allows 12, so it does not check that bound.
 - The bench cannot tell whether the simulator was built with the assertions of the RTL. Built without them it passes
   on every fault of the clock-gating and macro-enable rules that was tried.

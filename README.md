@@ -147,8 +147,8 @@ left to the ECO. `TRUNK_PASS=0` routes the trunks with the rest, as release 2.0 
 `make signoff` runs the full sign-off command and the project's own checks on that database, which the command does
 not cover: `scripts/scan_shift.py` shifts a pattern through every scan chain, `scripts/clock_checks.py` holds the
 `clk_core` skew at the registers and macros to 0.6 ns and every clock trunk net to Metal4 and Metal5 at double width,
-`scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and `scripts/xcheck.sh` is the
-four-state reset check. Each has a `--selftest` that breaks its input and expects a failure. The skew is timed on the
+`scripts/hold_cells.py` counts the hold cells and fails on one at a macro input, and `scripts/directed.sh` runs the
+four-state reset check and the register accesses across a reset of the other domain. Each has a `--selftest` that breaks its input and expects a failure. The skew is timed on the
 slow-corner SPEF of `make handoff` (`--spef`), and a SPEF that leaves any driven net without parasitics fails the
 check. Without `--spef`, on the earlier databases, it is timed on estimated parasitics. The clock tree is the designed tree of `flow/clock_tree.tcl`, built in a tree step of its own
 (`flow/clock_step.tcl`): every register and macro clock pin is the same number of stages from its port, the clock
