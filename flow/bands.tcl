@@ -31,4 +31,48 @@ proc adopt_fenced_cells {} {
     }
   }
   utl::info FLW 945 "$adopted added cells joined the band they stand in"
+  pull_into_fences
+}
+
+# The legalizer's group pass searches only from a start inside the fence, and one member that stands more than a
+# site or a row outside it sends the whole group to its brick placement, which piles the cells at the fence's ends
+# (a buffer_8 six sites over the west edge of the south band moved its cells 146 um on average). Members that
+# global placement or repair left across an edge are therefore moved onto the sites and rows wholly inside.
+proc pull_into_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_w [[$row getSite] getWidth]
+  set row_h [[$row getSite] getHeight]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+
+  set pulled 0
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} {
+      continue
+    }
+    set box [lindex $boxes 0]
+    set x_lo [expr {$x0 + $site_w * int(ceil(([$box xMin] - $x0) / double($site_w)))}]
+    set x_hi [expr {$x0 + $site_w * int(floor(([$box xMax] - $x0) / double($site_w)))}]
+    set y_lo [expr {$y0 + $row_h * int(ceil(([$box yMin] - $y0) / double($row_h)))}]
+    set y_hi [expr {$y0 + $row_h * int(floor(([$box yMax] - $y0) / double($row_h)))}]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+          continue
+        }
+        set bbox [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set dx [expr {max(0, $x_lo - [$bbox xMin]) - max(0, [$bbox xMax] - $x_hi)}]
+        set dy [expr {max(0, $y_lo - [$bbox yMin]) - max(0, [$bbox yMax] - $y_hi)}]
+        if {$dx != 0 || $dy != 0} {
+          $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+          incr pulled
+        }
+      }
+    }
+  }
+  utl::info FLW 905 "$pulled fenced cells moved wholly inside their fences"
 }
