@@ -328,7 +328,10 @@ the east edge. ``cfw_index`` sits in the north band by the index pins, and ``cfw
 west end of the south band by the register pins. Each band is sized from its units' cell area at no more than 60%
 density before the clock tree, and the south band at 55%, since repair adds about 2% to its cells. A fence in the
 shape of an L at the band's east end and the lane band's south-east corner was tried and cost 1.4 ns of setup at
-placement (run ``place-4``). The falling-edge input registers and capture registers sit in channels A and B at
+placement (run ``place-4``). Cells that a repair adds join the fence that their centre stands in, and a member that
+reaches outside its fence's whole sites and rows is moved just inside before legalization, because the legalizer's
+group pass cannot start its search from there and then places the whole fence toward its ends (run ``place-5``).
+The falling-edge input registers and capture registers sit in channels A and B at
 the pins of their macros. The bus runs through channel C on Metal3 and Metal5, with stage one at about a quarter of
 the width and stage two at about three quarters, but west of the lane band. The two copies of the write stage sit at
 the middle of channels A and B over the gap between the macro columns.
@@ -446,8 +449,8 @@ Spare cells
 
 A block that stays in service as long as this one needs spare cells in its base layers, so that a change of a few
 gates can later be made in the metal layers alone. ``flow/spares.tcl`` creates them at the end of global placement,
-after the scan chains are stitched, when ``SPARES = 1``. It is off by default, because the placement with spares has
-not yet legalized (run ``spares-1``).
+after the scan chains are stitched, when ``SPARES = 1``. It is off by default, because the placement with spares did
+not legalize in run ``spares-1``, which had no fence edge check (run ``place-5``), and has not been run since.
 
 Each cluster holds a two-input NAND and NOR, an inverter, a 2:1 mux, an XOR, an AOI21 and an OAI21 (``_1`` drives),
 an ``sg13g2_buf_8`` (the drive that the flow's repairs use most), an ``sg13g2_sdfrbp_1``, a free tie-high cell and

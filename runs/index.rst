@@ -64,6 +64,8 @@ route-11   d4dfacb    make signoff, clean +0.078    0.00      +0.061    0       
 release-4  355e0cb    make signoff, clean +0.078    0.00      +0.061    0        0     831,841     `release-4.rst`_
 tree-4     see record trunk pass                                                                   `tree-4.rst`_
 spares-1   see record detailed placement  -4.149    -2451.0                                        `spares-1.rst`_
+access-1   1f1637b    RTL checks                                                                   `access-1.rst`_
+place-5    1f1637b    detailed placement                                                           `place-5.rst`_
 ========== ========== =================== ========= ========= ========= ======== ===== =========== ===================
 
 The sign-off command's runs of the testbench, coverage and mutants are named ``fn-N``:
@@ -120,3 +122,5 @@ names them.
 .. _release-4.rst: release-4.rst
 .. _tree-4.rst: tree-4.rst
 .. _spares-1.rst: spares-1.rst
+.. _access-1.rst: access-1.rst
+.. _place-5.rst: place-5.rst

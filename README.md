@@ -92,7 +92,7 @@ script. The [integration notes](doc/integration.rst) list each view and how a ch
 - [Specification](doc/plan.rst): arithmetic, pipeline and latency, units, clocks and resets, floorplan, hazards.
 - [Interface](doc/interface.rst): ports, registers, handshakes, resets and the outcome of every conflict.
 - [Design review](doc/design_review.rst): the findings on the plan, each with its fix and the test or run covering it.
-- [Verification](doc/verification.rst): model, testbench, coverage, mutants and the four-state check.
+- [Verification](doc/verification.rst): model, testbench, coverage, mutants and the directed simulations.
 - [Integration](doc/integration.rst): outline, pins, supplies, clocks, budgets, hand-off views and what is not signed off.
 - [Runs](runs/index.rst): every run that decided something, with its record.
 
@@ -107,7 +107,8 @@ Python 3. The IHP SG13G2 kit must be at `$PDK_ROOT/ihp-sg13g2`. No kit file is k
     make ci
 
 `.ci/run` checks the tools and calls it. It runs, in order: the model's self-test, the regeneration of the test
-cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check and its self-test, the flow
+cases, `signoff run --only lock,design,bench,coverage,mutants`, the directed simulations (the four-state check and
+the register accesses across a reset of the other domain) and their self-tests, the flow
 through global placement with its checks in both modes (unconstrained endpoints, constraints that match nothing,
 illegal macros, open supplies) and their self-test, `scripts/check_floorplan.py` and its self-test, and
 `signoff run --early` on the placed database. It prints one line per step and a last line `N passed, N failed`.
