@@ -824,7 +824,12 @@ proc repair_limits {} {
         incr changed
       } elseif {![string match eco_limit_* [$inst getName]]} {
         # a buffer beside the driver, which keeps the net and its loads; the driver gets a new net to the buffer
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_limit_$buffered]
+        # (numbered on from an earlier round's buffers, since odb creates no second cell of one name)
+        set index $buffered
+        while {[$block findInst eco_limit_$index] ne "NULL" || [$block findNet eco_limit_net_$index] ne "NULL"} {
+          incr index
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_limit_$index]
         # It joins the fence of its driver, or of its loads where a macro drives, at the point nearest the driver.
         set box [$driver getBBox]
         set x [$box xCenter]
@@ -844,7 +849,7 @@ proc repair_limits {} {
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set feed [odb::dbNet_create $block eco_limit_net_$buffered]
+        set feed [odb::dbNet_create $block eco_limit_net_$index]
         $driver disconnect
         $driver connect $feed
         [$buffer findITerm A] connect $feed
