@@ -76,12 +76,12 @@ Second review
                                                              ``func.sdc``.
 == ================================================ ======== ========================================== ==========================================
 
-The sign-off run of release 4.0 (run ``release-4``) gives the checks of findings 9, 11 and 13: no hold cell stands
-at a macro input (211 hold cells in all; 988 in release 3.0), the crossings check passes, and setup and hold are
-timed at the slow and fast corners with the edge uncertainty in force. Every setup and hold check is met, and the
-half-cycle paths into the falling-edge enable registers, which missed by up to 0.21 ns in run ``route-5``, start from
-the rising-edge enable registers beside each macro. The band densities of finding 8 are those of the placement of
-run ``release-3`` (``placed_bands.txt``), which release 4.0 keeps: west 46.7%, lane 46.7%, south 55.9%.
+The sign-off run of release 4.1 (run ``release-4-1``) gives the checks of findings 9, 11 and 13: no hold cell stands
+at a macro input (238 hold cells in all), the crossings check passes, and setup and hold are timed at the slow and
+fast corners with the edge uncertainty in force. Every setup and hold check is met, and the half-cycle paths into the
+falling-edge enable registers, which missed by up to 0.21 ns in run ``route-5``, start from the rising-edge enable
+registers beside each macro. The band densities of finding 8 are those of the same run's placement
+(``placed_bands.txt``): west 46.7%, lane 46.6%, south 56.6%.
 
 Later findings
 --------------

@@ -3,14 +3,16 @@ Integration
 
 Seacoast-CFW is delivered as one hard block, ``seacoast_cfw``, with its signals routed on Metal1 to Metal5 and its
 supply pins on TopMetal1. TopMetal2 is left to the chip. The ports and their behaviour are specified in
-:doc:`interface`, and the clocking and floorplan in :doc:`plan`. The block delivered is release 4.0 (run
-``release-4``), built by ``make signoff`` on a clean checkout of commit ``355e0cb``; its views are written by ``make
+:doc:`interface`, and the clocking and floorplan in :doc:`plan`. The block delivered is release 4.1 (run
+``release-4-1``), built by ``make signoff`` on a clean checkout of commit ``61bf8eb``; its views are written by ``make
 handoff`` on its database, which is the timing ECO's result. The sign-off command and every one of the project's own
-checks pass (see "What is not signed off"). Release 4.0 has release 3.0's RTL, synthesis, floorplan, pins and
-placement, and a new clock tree (the designed tree, see :doc:`plan`, section "Clock tree and routing"), so the clock
-pins, insertion delays, mean arrivals and every figure taken after the tree are new. Figures on this page that name
-run ``release-2`` come from release 2.0 (design and flow of commit ``99cc0d3``), whose pins and placement release
-4.0 keeps.
+checks pass (see "What is not signed off"). In release 4.1 the register port's read data and held request load only
+from a single flop that their own reset clears, which adds one ``clk_core`` cycle to each access. The outline, power
+grid and flow are release 4.0's, with the designed clock tree (see :doc:`plan`, section "Clock tree and routing"),
+except that the tree step places diodes beside the delay-cell leaves of some trunk nets and fenced cells are moved
+wholly inside their fences before legalization. Synthesis, floorplan sizing, placement, clock tree and ECO are
+rebuilt, so the pin positions and every figure taken from the netlist, placement, tree or views are new. Figures on
+this page that name run ``release-2`` come from release 2.0 (design and flow of commit ``99cc0d3``).
 
 Outline
 -------
@@ -25,16 +27,16 @@ Pins
 
 Every signal pin is a 0.30 x 0.60 um rectangle at the die edge. Pins in a group stand two tracks apart, 0.84 um on
 Metal3 and 0.96 um on Metal2, centred where their logic sits. The spans below are the pin centres along the edge in
-``release-2``. The abstract gives the exact shapes of the final run.
+``release-4-1``. The abstract gives the exact shapes of the final run.
 
 ===== ================================================================= ======= ======================
 Side  Ports                                                             Layer   Span (um)
 ===== ================================================================= ======= ======================
-West  ``smp_data``, ``smp_ready``, ``smp_valid``                        Metal3  y 458.64 to 479.64
-West  ``bus_in_data``, ``bus_in_valid``                                 Metal3  y 672.84 to 780.36
-East  ``pix_data``, ``pix_ready``, ``pix_valid``                        Metal3  y 135.24 to 162.96
-East  ``bus_out_data``, ``bus_out_valid``                               Metal3  y 672.84 to 780.36
-North ``scan_in[7:4]``                                                  Metal2  x 838.08 to 840.96
+West  ``smp_data``, ``smp_ready``, ``smp_valid``                        Metal3  y 455.28 to 476.28
+West  ``bus_in_data``, ``bus_in_valid``                                 Metal3  y 668.64 to 776.16
+East  ``pix_data``, ``pix_ready``, ``pix_valid``                        Metal3  y 133.56 to 161.28
+East  ``bus_out_data``, ``bus_out_valid``                               Metal3  y 668.64 to 776.16
+North ``scan_in[7:4]``                                                  Metal2  x 839.04 to 841.92
 North ``idx_data``, ``idx_ready``, ``idx_valid``                        Metal2  x 864.00 to 895.68
 South ``scan_in[3:0]``                                                  Metal2  x 878.40 to 881.28
 South ``cfg_ack``, ``cfg_addr``, ``cfg_rdata``, ``cfg_req``,            Metal2  x 472.32 to 545.28
@@ -57,10 +59,10 @@ Metal4 supply pins), Metal1 followpins and a ring on Metal5 and TopMetal1. The c
 TopMetal1 pin shape and connect to it with TopVia2 along its length, since the block was analysed with every shape
 fed.
 
-The static IR drop inside the block is 0.09% (1.1 mV) at 56.7 mW, at the typical corner with the workload's
-activity and ideal supplies at every TopMetal1 pin shape (run ``release-4``). This is about 47 mA on each rail at
+The static IR drop inside the block is 0.10% (1.24 mV) at 57.1 mW, at the typical corner with the workload's
+activity and ideal supplies at every TopMetal1 pin shape (run ``release-4-1``). This is about 48 mA on each rail at
 1.20 V. The specification's limit of 3% per rail covers the whole path, and the drops of the two levels add, so the
-chip's grid may drop at most 2.91% (34.9 mV) up to the block's pins.
+chip's grid may drop at most 2.90% (34.8 mV) up to the block's pins.
 
 Clocks
 ------
@@ -68,26 +70,26 @@ Clocks
 ============ ========= ================ ================= ================================================
 Clock        Period    High time        Clock pin cap     Insertion delay, early to late, with the grade
 ============ ========= ================ ================= ================================================
-``clk_core`` 7.518 ns  45% to 55%       0.021 pF (slow)   1.47 to 2.07 ns (slow), 0.67 to 0.96 ns (fast)
-``reg_clk``  40.0 ns   not constrained  0.021 pF (slow)   0.66 to 0.91 ns (slow), 0.28 to 0.38 ns (fast)
+``clk_core`` 7.518 ns  45% to 55%       0.020 pF (slow)   1.49 to 2.17 ns (slow), 0.70 to 1.06 ns (fast)
+``reg_clk``  40.0 ns   not constrained  0.021 pF (slow)   0.63 to 0.88 ns (slow), 0.27 to 0.37 ns (fast)
 ============ ========= ================ ================= ================================================
 
 The two clocks are asynchronous to each other. In ``shift`` both run at 40 ns. The insertion delays are the
-clock-tree-path arcs of the timing models, from the block's clock pin to its registers and macros, in ``release-4``.
+clock-tree-path arcs of the timing models, from the block's clock pin to its registers and macros, in ``release-4-1``.
 Each clock pin drives one ``sg13g2_buf_16``, the root buffer of the block's tree.
 The chip's tree should deliver its own clocks to the registers that talk to the block at about the mean arrival
-inside the block, which the sign-off run of ``release-4`` measured as follows (from a ``sg13g2_buf_2`` at the pin, so
+inside the block, which the sign-off run of ``release-4-1`` measured as follows (from a ``sg13g2_buf_2`` at the pin, so
 the driver's delay is included):
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``clk_core`` 1.836 ns   1.218 ns   0.852 ns
-``reg_clk``  0.829 ns   0.518 ns   0.345 ns
+``clk_core`` 1.835 ns   1.227 ns   0.865 ns
+``reg_clk``  0.798 ns   0.499 ns   0.333 ns
 ============ ========== ========== ==========
 
-A chip register clocked at the edge at the block's clock pin instead meets hold requirements of up to 1.1 ns at the
-block's inputs and clock-to-output times of up to 4.1 ns at the slow corner (see the arcs under "Timing models").
+A chip register clocked at the edge at the block's clock pin instead meets hold requirements of up to 1.0 ns at the
+block's inputs and clock-to-output times of up to 4.6 ns at the slow corner (see the arcs under "Timing models").
 
 The high time of ``clk_core`` moves its falling edge by up to 0.376 ns. The block's constraints carry this as extra
 clock uncertainty on the rise-to-fall and fall-to-rise paths of ``clk_core``: 0.601 ns for setup and 0.426 ns for hold
@@ -130,8 +132,8 @@ Port budgets
 ------------
 
 External delays count from the mean clock arrival at the block's registers. The block's constraints take them against
-the register clock pin nearest that mean, which the integration constraints name (in ``release-4``,
-``g_lane[0].u_cordic/y[3][0]$_DFF_P_/CLK`` for ``clk_core`` and ``u_cfg_port/cfg_rdata[7]$_DFFE_PN0P_/CLK`` for
+the register clock pin nearest that mean, which the integration constraints name (in ``release-4-1``,
+``g_lane[3].u_cordic/x[2][1]$_DFF_P_/CLK`` for ``clk_core`` and ``u_cfg_port/held_wdata[4]$_DFFE_PP_/CLK`` for
 ``reg_clk``). Every input is driven by a ``sg13g2_buf_2`` and every output drives 20 fF.
 
 ================================= ======== ============== ============== ==========================================
@@ -166,11 +168,11 @@ Mode             Controls
                  the clock gates are open and the reset synchronizers are bypassed.
 ================ =============================================================================================
 
-The block has nine chains, stitched by location after placement. In ``release-2`` chains 0 to 7 run on ``clk_core``
-with 673 registers each, of which the first 59 take the falling edge, and chain 8 runs on ``reg_clk`` with 82
-registers. The first register of each ``clk_core`` chain is a write register of one bank, 248 to 570 um from the
-chain's ``scan_in`` pin. Each chain starts at its ``scan_in`` bit and ends at its ``scan_out`` bit, which carries the chain's last
-register in every mode.
+The block has nine chains, stitched by location after placement. In ``release-4-1`` chains 0 to 7 run on ``clk_core``
+with 673 registers each (674 in chains 3 and 7), of which the first 59 take the falling edge, and chain 8 runs on
+``reg_clk`` with 83 registers. The first register of each ``clk_core`` chain is a write register of one bank, 251 to
+565 um from the chain's ``scan_in`` pin. Each chain starts at its ``scan_in`` bit and ends at its ``scan_out`` bit,
+which carries the chain's last register in every mode.
 
 Register port and crossings
 ---------------------------
@@ -250,38 +252,37 @@ derate:
    set_timing_derate -cell_delay -late 1.0 [get_cells u_seacoast_cfw]
 
 The arcs below are taken against ideal port timing, with a ``sg13g2_buf_2`` driving every input, the clock pins
-included, and 20 fF at every output, once through the routed block and once through the models (``release-4``, the reports
-``compare_MODE_CORNER.txt`` of its hand-off). Setup
-and hold are the required times at the driver of the data pin against the clock edge at the driver of the clock pin,
-and clock to output counts from that edge.
+included, and 20 fF at every output, once through the routed block and once through the models (``release-4-1``, the
+reports ``compare_MODE_CORNER.txt`` of its hand-off). Setup and hold are the required times at the driver of the data
+pin against the clock edge at the driver of the clock pin, and clock to output counts from that edge.
 
 =================================== ================== ================== ================== ==================
 Arc                                 Block, slow (ns)   Model, slow (ns)   Block, fast (ns)   Model, fast (ns)
 =================================== ================== ================== ================== ==================
-``smp_data[0]`` setup               -0.568             -0.571             -0.351             -0.352
-``smp_data[0]`` hold                1.049              1.051              0.549              0.551
-``idx_data[0]`` setup               1.272              1.270              0.351              0.349
-``idx_data[0]`` hold                0.926              0.929              0.456              0.458
-``cfg_wdata[0]`` setup              0.221              0.221              0.053              0.052
-``cfg_wdata[0]`` hold               0.254              0.252              0.123              0.123
-``bus_in_data[0]`` setup            -0.178             -0.175             -0.194             -0.191
-``bus_in_data[0]`` hold             0.721              0.718              0.410              0.409
-``pix_data[0]`` clock to output     2.410 to 2.819     2.488 to 2.910     1.073 to 1.246     1.106 to 1.285
-``pix_valid`` clock to output       2.474 to 2.905     2.551 to 2.995     1.106 to 1.289     1.139 to 1.327
-``bus_out_data[0]`` clock to output 2.594 to 3.063     2.633 to 3.109     1.124 to 1.315     1.140 to 1.335
-``smp_ready`` clock to output       3.194 to 3.968     3.445 to 4.058     1.334 to 1.641     1.437 to 1.679
-``cfg_ack`` clock to output         1.397 to 1.656     1.480 to 1.750     0.564 to 0.667     0.600 to 0.707
+``smp_data[0]`` setup               -0.510             -0.512             -0.325             -0.327
+``smp_data[0]`` hold                0.983              0.985              0.521              0.522
+``idx_data[0]`` setup               0.811              0.810              0.174              0.173
+``idx_data[0]`` hold                0.973              0.975              0.520              0.522
+``cfg_wdata[0]`` setup              0.701              0.705              0.217              0.220
+``cfg_wdata[0]`` hold               -0.202             -0.207             -0.028             -0.031
+``bus_in_data[0]`` setup            -0.380             -0.377             -0.325             -0.323
+``bus_in_data[0]`` hold             0.926              0.924              0.552              0.550
+``pix_data[0]`` clock to output     2.237 to 2.613     2.319 to 2.706     1.001 to 1.160     1.035 to 1.200
+``pix_valid`` clock to output       2.418 to 2.847     2.494 to 2.937     1.069 to 1.250     1.101 to 1.287
+``bus_out_data[0]`` clock to output 2.519 to 2.969     2.540 to 2.993     1.149 to 1.342     1.159 to 1.354
+``smp_ready`` clock to output       3.512 to 4.487     3.741 to 4.577     1.446 to 1.835     1.541 to 1.873
+``cfg_ack`` clock to output         1.290 to 1.541     1.369 to 1.633     0.523 to 0.621     0.556 to 0.660
 =================================== ================== ================== ================== ==================
 
-Input arcs agree within 0.003 ns. Late clock-to-output times are up to 0.094 ns pessimistic. Early clock-to-output
-times are up to 0.083 ns late, and at ``smp_ready`` 0.103 ns late at the fast corner and 0.251 ns at the slow corner,
+Input arcs agree within 0.005 ns. Late clock-to-output times are up to 0.093 ns pessimistic. Early clock-to-output
+times are up to 0.082 ns late, and at ``smp_ready`` 0.095 ns late at the fast corner and 0.229 ns at the slow corner,
 which is optimistic for a hold check in the chip: ``write_timing_model`` keeps the latest path to each output, and where
 several paths of different length reach one output the early library gives the early delay of the longest.
 
 In ``shift`` the arcs are those of the scan ports of chains 0 and 4 on ``clk_core`` and of chain 8 on ``reg_clk``,
 taken in the same way with ``test_mode`` and ``scan_en`` at 1. The first registers of the ``clk_core`` chains take the
 falling edge, so the arcs of ``scan_in[0]`` and ``scan_in[4]`` are taken against the falling edge of ``clk_core``, with
-the data launched on that edge too. The largest differences, model minus block, in ``release-4``:
+the data launched on that edge too. The largest differences, model minus block, in ``release-4-1``:
 
 ==================================== ============================= =============================
 Arcs in ``shift``                    Largest difference, slow (ns) Largest difference, fast (ns)
@@ -310,15 +311,16 @@ not a trunk. The block's own trunks are inside the block and already routed.
 What is not signed off
 ----------------------
 
-The sign-off command's run of ``release-4`` ends SIGNOFF PASS: all 29 of its checks pass, with setup at +0.078 ns and
-hold at +0.061 ns, and no pin over a slew or capacitance limit. The project's own checks pass too: the trunk rule
-(every one of the 343 trunk nets on Metal4 and Metal5 at double width away from its pins), ``clk_core`` skew on the
-sign-off extraction at 0.287 ns rising and 0.143 ns falling against 0.6 ns, scan shift, hold cells (211, none at a
-macro input) and the four-state check.
+The sign-off command, run with ``--record`` on the build of ``release-4-1``, ends SIGNOFF PASS: all 28 of its checks
+that apply pass, with setup at +0.094 ns and hold at +0.036 ns, and no pin over a slew or capacitance limit. The
+project's own checks pass too: the trunk rule (every one of the 347 trunk nets on Metal4 and Metal5 at double width
+away from its pins), ``clk_core`` skew on the sign-off extraction at 0.400 ns rising and 0.166 ns falling against
+0.6 ns, scan shift, hold cells (238, none at a macro input), the four-state check and the register accesses across
+a reset of the other domain.
 
 The views reproduce the sign-off figures: read without the database, the netlist, the slow parasitics and the
-``func`` constraints give +0.078 ns of setup, no pin over the transition limit and none over the capacitance limit
-(``views_func_slow_1p08V_125C.txt``, ``release-4``). That count is the timer's, which does not read the SRAM's
+``func`` constraints give +0.094 ns of setup, no pin over the transition limit and none over the capacitance limit
+(``views_func_slow_1p08V_125C.txt``, ``release-4-1``). That count is the timer's, which does not read the SRAM's
 capacitance limit on its output bus; the sign-off command does.
 
 The views themselves are not judged by the sign-off command. The abstract is held to the database only by

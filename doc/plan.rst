@@ -350,8 +350,8 @@ Clock tree and routing
 
 ``flow/clock_tree.tcl`` builds both clock trees in the tree step, with every register and macro clock pin the same
 number of stages from its clock port. For ``clk_core`` these are the root buffer at the port, a center buffer, two
-spine drivers, six hubs, 19 taps and 64 region drivers (``sg13g2_buf_16`` as built), 239 branch buffers
-(``sg13g2_buf_8`` as built) and 1,724 leaves (runs ``tree-3``, ``release-4``); the balance step below weakens some. Each level is cut from the placed pins by balanced bisection,
+spine drivers, six hubs, 19 taps and 66 region drivers (``sg13g2_buf_16`` as built), 241 branch buffers
+(``sg13g2_buf_8`` as built) and 1,751 leaves (run ``release-4-1``); the balance step below weakens some. Each level is cut from the placed pins by balanced bisection,
 so the structure follows the floorplan and the placement, with one rule from the floorplan: the macros block Metal4,
 the trunks' upright layer, so a trunk net can cross a macro row only west of the array, east of it or in the gap
 between the macro columns. A group that has loads of one macro column on both sides of a row is therefore cut at that
@@ -393,8 +393,8 @@ each round the placement estimate runs again, and a cell whose subtree then ends
 or whose output slew exceeds the tree's slowest before the balance, goes back. No cell is added, so the tree keeps its
 stages, and a weaker cell fits in the place of the stronger. On release 3.0's placement the balance weakened 267
 cells of ``clk_core`` and took the rising-edge spread at global routing from 0.287 ns to 0.259 ns (run ``tree-3``);
-on the sign-off extraction of release 4.0 the rising-edge skew is 0.287 ns and the falling-edge skew 0.143 ns (run
-``release-4``).
+on the sign-off extraction of release 4.1 the rising-edge skew is 0.400 ns and the falling-edge skew 0.166 ns (run
+``release-4-1``).
 With the rows respected, the tree step's estimate follows global routing closely (correlation 0.98 per pin before the
 balance); before, trunk nets that joined loads across a row detoured by up to 1.7 mm and the estimate did not see it
 (runs ``route-10``, ``tree-3``). ``CLOCK_TREE = builder`` keeps the tree builder's tree and the balance steps of

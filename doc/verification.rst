@@ -174,13 +174,13 @@ these two orders of arrival only; reset-domain crossings are not searched otherw
 Netlists
 --------
 
-On the routed block of release 4.0 (run ``release-4``), whose netlist holds the clock tree's 1,345 clock-gate leaves,
-the sign-off command ran the bench on the synthesized and the final netlists from random and all-ones starts (24 of
-24 items), proved the final netlist equal to the synthesized one (197 outputs, the next states, clocks and resets of
-5,466 registers, 1,744 macro inputs), and compared it with the RTL, where 5,464 of 5,936 registers' next states are
-proved and the others rest on 20,000 random cycles (64 runs, no difference), because synthesis merged or removed the
-registers listed under ``[[retimed]]``. On release 3.0 (run ``release-3``) 481 of 18,895 compare points rested on the
-random cycles.
+On the routed block of release 4.1 (run ``release-4-1``), whose netlist holds 1,368 clock-gate cells, most of them
+the clock tree's leaf copies, the sign-off command ran the bench on the synthesized and the final netlists from random
+and all-ones starts (24 of 24 items), proved the final netlist equal to the synthesized one (197 outputs, the next
+states, clocks and resets of 5,469 registers, 1,744 macro inputs), and compared it with the RTL, where 5,467 of 5,939
+registers' next states are proved and the others rest on 20,000 random cycles (64 runs, no difference), because
+synthesis merged or removed the registers listed under ``[[retimed]]``. In all, 472 of 18,904 compare points rest on
+the random cycles.
 ``scripts/scan_shift.py`` shifted a random pattern through all nine chains of the final netlist in Icarus, with the
 kit's cell models and a unit delay on their flip-flops, and its self-test breaks two chains and mis-wires a third.
 

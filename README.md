@@ -6,77 +6,78 @@ weights each beamformed pixel by its phase coherence factor and its sign coheren
 `seacoast_cfw`, on IHP SG13G2 at 133 MHz (7.518 ns) at the long-life grade: a 4% aging derate on top of 5% OCV, a
 maximum transition of 0.6 ns, and clock trunks at double width on Metal4 and Metal5.
 
-![Routed block](runs/release-4.png)
+![Routed block](runs/release-4-1.png)
 
-The picture is the routed block of release 4.0 (run `release-4`): acquisition and filter west of the macro array,
+The picture is the routed block of release 4.1 (run `release-4-1`): acquisition and filter west of the macro array,
 the CORDIC lanes and the reduction east of it, the finishing unit along the south edge, the index unit north of the
 array, and the bank registers, write stages and bus stages in the channels between the macro rows. The placed
 database of an earlier run, with cells coloured by unit, is in [runs/place-3.png](runs/place-3.png).
 
-**Release 4.0: the sign-off command ends SIGNOFF PASS, and every one of the project's own checks passes.** Release
-4.0 was built by `make signoff SIGNOFF_RECORD=1` on a clean clone of commit `355e0cb` with an empty build folder and
-an empty `HOME`, in one run at 8 threads (run `release-4`), and `signoff run --release` on the same build folder
-then passed as well (record `runs/release-4.rst`). The block that is signed off is the timing ECO's result on the
-routed database. The sign-off command passes all 29 of its checks, and the own checks pass: scan shift, `clk_core`
-skew on the sign-off extraction (0.287 ns rising and 0.143 ns falling against 0.6), the clock trunk rule (all 343
-trunk nets on Metal4 and Metal5 at double width away from their pins), hold cells (211, none at a macro input) and
-the four-state check. Its clock tree is the designed tree of `flow/clock_tree.tcl`: every register and macro clock
-pin is the same number of stages from its port, the groups of each level are cut at the macro rows, so that trunk
-nets cross a row only beside the macro columns, a center buffer among the top drivers is fed from the port, and a
-balance step weakens early drivers (runs `tree-3`, `route-11`). Against release 3.0 it has 211 hold cells instead of
-988, 56.7 mW instead of 68.3 (clock group 13.8 mW instead of 25.1), a latest `clk_core` arrival of 2.125 ns instead
-of 3.162 and a rising-edge skew of 0.287 ns instead of 0.604 on the sign-off extraction, with setup at +0.078 ns.
-The RTL, synthesis, floorplan and placement are release 3.0's; release 3.0 stays buildable from its commit
-`9d91bfc`, and `CLOCK_TREE=builder` selects its tree in the present flow, which was not run since the designed tree
-became the default.
+**Release 4.1: the sign-off command ends SIGNOFF PASS, and every one of the project's own checks passes.** Release
+4.1 was built by `make signoff` on a clean clone of commit `61bf8eb` with an empty build folder and an empty `HOME`,
+in one run at 8 threads (run `release-4-1`, record `runs/release-4-1.rst`). In that run the sign-off command failed
+only its record check, on one figure that the RTL change moves (1,158 endpoints under timing exceptions against
+release 4.0's recorded 1,156), and the own checks passed. `signoff run --record` on the same build folder then ended
+SIGNOFF PASS and wrote `runs/signoff.csv`, and `signoff run --release` on it ended SIGNOFF PASS with 30 checks. The block that is signed
+off is the timing ECO's result on the routed database. The own checks are scan shift, `clk_core` skew on the sign-off
+extraction (0.400 ns rising and 0.166 ns falling against 0.6), the clock trunk rule (all 347 trunk nets on Metal4
+and Metal5 at double width away from their pins), hold cells (238, none at a macro input), the four-state check and
+the register accesses across a reset of the other domain. Release 4.1 mends the register port: the read data and the
+held request, which have no reset and which the other clock domain reads, load only from a single flop that their
+own reset clears, so a read acknowledged across a core reset returns the value that the register held (run
+`access-1`). It is built from synthesis onwards with release 4.0's flow and designed clock tree, the tree step's
+diodes beside delay-cell leaves (run `tree-4`), and the fence edge step that legalization needs (run `place-5`).
+The floorplan's channels follow the netlist's areas, so four pin groups moved along their edges by up to 4.2 um
+against release 4.0; the outline and power grid are unchanged. Release 4.0 stays buildable from commit `355e0cb`.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Commit | Run |
 |---|---|---|---|---|
-| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.078 ns (`u_index/rd_valid` to `u_store/g_bank[4].u_sram/addr_fall[4]`) | 355e0cb | release-4 |
-| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.629 ns | 355e0cb | release-4 |
-| Hold, every corner and mode | slack not negative | +0.061 ns (fast) | 355e0cb | release-4 |
-| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 355e0cb | release-4 |
-| Latency, last index to pixel | at most 30 cycles | 29 cycles | 355e0cb | release-4 |
-| Cells | at most 62,000 | 46,910 in the synthesized netlist with tie cells (42,464 counted by the sign-off command) | 355e0cb | release-4 |
-| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 355e0cb | release-4 |
-| Utilization | 52% at 1.6:1 at RTL freeze | 52.95% planned on the present netlist; 56.2% final | 355e0cb | release-4 |
-| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.7%, south 55.9%, banks 44.6 to 45.0% | 355e0cb | release-4 |
-| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over | 355e0cb | release-4 |
-| Capacitance | Liberty limits | no pin over | 355e0cb | release-4 |
-| Clock slew at the typical corner | at most 150 ps | 121.2 ps | 355e0cb | release-4 |
-| Clock skew at the registers | at most 0.6 ns | 0.287 ns on the sign-off extraction (`clk_core` rising-edge registers and macros, own check); 0.143 ns falling-edge; sign-off's port skew 0.223 ns against 0.5 | 355e0cb | release-4 |
-| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 343 carry the rule, and none has a Metal2 or Metal3 wire further than a gcell from its pins: passes | 355e0cb | release-4 |
-| Hold cells at macro inputs (finding 9) | none | none of 211 | 355e0cb | release-4 |
-| Line and branch coverage | at least 90% | 100% and 100% | 355e0cb | release-4 |
-| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 90% | 355e0cb | release-4 |
-| IR drop | at most 3% | 0.09% (1.1 mV), static, fed at every TopMetal1 supply pin | 355e0cb | release-4 |
-| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 355e0cb | release-4 |
-| Antennas | no violation | none | 355e0cb | release-4 |
-| Power | (recorded) | 56.7 mW at 7.518 ns on the workload's activity (clock group 13.8 mW) | 355e0cb | release-4 |
-| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 355e0cb | release-4 |
+| Setup, slow corner, `func` | 7.518 ns (133 MHz), slack not negative | WNS +0.094 ns (`u_reduce/coh_i[7]` to `u_finish/square_i[30]`) | 61bf8eb | release-4-1 |
+| Setup, slow corner, `shift` | 25 MHz, slack not negative | +0.704 ns | 61bf8eb | release-4-1 |
+| Hold, every corner and mode | slack not negative | +0.036 ns (fast) | 61bf8eb | release-4-1 |
+| Pixel rate | at least 33 Mpixel/s | 250 pixels per 1,000 cycles, 33.25 Mpixel/s at 7.518 ns | 61bf8eb | release-4-1 |
+| Latency, last index to pixel | at most 30 cycles | 29 cycles | 61bf8eb | release-4-1 |
+| Cells | at most 62,000 | 46,776 in the synthesized netlist with tie cells (42,322 counted by the sign-off command) | 61bf8eb | release-4-1 |
+| Outline (goal) | die at most 2,640,000 um2 | 2,632,266 um2, core 1995.84 x 1247.40 um kept from RTL freeze | 61bf8eb | release-4-1 |
+| Utilization | 52% at 1.6:1 at RTL freeze | 52.94% planned on the present netlist; 56.2% final | 61bf8eb | release-4-1 |
+| Band density (design review, finding 8) | at most 60% before the tree | west 46.7%, lane 46.6%, south 56.6%, banks 44.5 to 45.0% | 61bf8eb | release-4-1 |
+| Maximum transition | 0.6 ns on every net, every corner and mode (sign-off slew check) | no pin over (worst 0.569 ns) | 61bf8eb | release-4-1 |
+| Capacitance | Liberty limits | no pin over | 61bf8eb | release-4-1 |
+| Clock slew at the typical corner | at most 150 ps | 131.3 ps | 61bf8eb | release-4-1 |
+| Clock skew at the registers | at most 0.6 ns | 0.400 ns on the sign-off extraction (`clk_core` rising-edge registers and macros, own check); 0.166 ns falling-edge; sign-off's port skew 0.230 ns against 0.5 | 61bf8eb | release-4-1 |
+| Clock trunks (`scripts/clock_checks.py`) | Metal4 and Metal5 at double width | all 347 carry the rule, and none has a Metal2 or Metal3 wire further than a gcell from its pins: passes | 61bf8eb | release-4-1 |
+| Hold cells at macro inputs (finding 9) | none | none of 238 | 61bf8eb | release-4-1 |
+| Line and branch coverage | at least 90% | 100% and 100% | 61bf8eb | release-4-1 |
+| Mutants caught | at least 85%, control at least 70% | 96.7% (29 of 30), control 100% (20 of 20) | 61bf8eb | release-4-1 |
+| IR drop | at most 3% | 0.10% (1.24 mV), static, fed at every TopMetal1 supply pin | 61bf8eb | release-4-1 |
+| DRC | no violation | none in the kit's main decks; extra-rule decks left out, as at a release | 61bf8eb | release-4-1 |
+| Antennas | no violation | none | 61bf8eb | release-4-1 |
+| Power | (recorded) | 57.1 mW at 7.518 ns on the workload's activity (clock group 14.0 mW) | 61bf8eb | release-4-1 |
+| Register access across a reset of the other domain (design review, finding 14) | the value held at the access, a write in full and once | `scripts/directed.sh reset_access` passes; fails on the RTL before the mend | 61bf8eb | release-4-1 |
+| LVS, routing, parasitics, crossings, equivalence, gate-level simulation, scan shift, four-state check | pass | pass | 61bf8eb | release-4-1 |
 
-The figures of run `release-4` come from its sign-off run, recorded in `runs/signoff.csv`, and from the project's
-own checks in the same `make signoff` (record `runs/release-4.rst`). The maximum transition on core nets is judged
+The figures of run `release-4-1` come from its sign-off runs, recorded in `runs/signoff.csv`, and from the project's
+own checks in its `make signoff` (record `runs/release-4-1.rst`). The maximum transition on core nets is judged
 by the sign-off command's slew check (`electrical`) at every corner in both modes, and its figure is in that check's
-report. Synthesis and placement are release 3.0's (run `release-3`), as the band densities are.
+report. The band densities are those of the placed database (`placed_bands.txt`).
 
 ### Designed clock tree
 
-The targets set for the designed tree, from run `release-4`, with release 3.0's figures on the same basis (its skews
-and latest arrival on the sign-off extraction, run `skew-1`):
+The targets set for the designed tree, with release 3.0's figures on the same basis (its skews and latest arrival on
+the sign-off extraction, run `skew-1`), release 4.0's (run `release-4`) and release 4.1's (run `release-4-1`):
 
-| Target | Release 3.0 | Release 4.0 | Met |
-|---|---|---|---|
-| SIGNOFF PASS and every own check | pass (own skew 0.604 ns on extraction) | pass | yes |
-| Rising-edge skew on the extraction, at most 0.45 ns | 0.604 ns | 0.287 ns | yes |
-| Latest rising-edge arrival, 0.3 ns earlier than release 3.0 | 3.162 ns | 2.125 ns | yes |
-| Hold cells at most 400, none at a macro input | 988 | 211, none | yes |
-| Power at most 68.3 mW (clock group) | 68.3 mW (25.1) | 56.7 mW (13.8) | yes |
-| Setup `func` at least +0.05 ns, `shift` and hold not negative | +0.080, +0.855, +0.064 ns | +0.078, +0.629, +0.061 ns | yes |
-| Clock slew at typical at most 150 ps, trunk rule | 94.5 ps, pass | 121.2 ps, pass | yes |
-| Trunk pass ends with no trunk over the antenna ratio | three sessions | two sessions | yes |
+| Target | Release 3.0 | Release 4.0 | Release 4.1 | Met in 4.1 |
+|---|---|---|---|---|
+| SIGNOFF PASS and every own check | pass (own skew 0.604 ns on extraction) | pass | pass | yes |
+| Rising-edge skew on the extraction, at most 0.45 ns | 0.604 ns | 0.287 ns | 0.400 ns | yes |
+| Latest rising-edge arrival, 0.3 ns earlier than release 3.0 | 3.162 ns | 2.125 ns | 2.243 ns | yes |
+| Hold cells at most 400, none at a macro input | 988 | 211, none | 238, none | yes |
+| Power at most 68.3 mW (clock group) | 68.3 mW (25.1) | 56.7 mW (13.8) | 57.1 mW (14.0) | yes |
+| Setup `func` at least +0.05 ns, `shift` and hold not negative | +0.080, +0.855, +0.064 ns | +0.078, +0.629, +0.061 ns | +0.094, +0.704, +0.036 ns | yes |
+| Clock slew at typical at most 150 ps, trunk rule | 94.5 ps, pass | 121.2 ps, pass | 131.3 ps, pass | yes |
+| Trunk pass ends with no trunk over the antenna ratio | three sessions | two sessions | one session | yes |
 
 ## Hand-off
 
@@ -136,12 +137,12 @@ on the bus where the timer does not read it, is checked by the ECO itself (`ECO_
 signoff` judges the ECO's result, the flow variant `eco` (runs `eco-4` to `eco-6`, `eco-9`). Its trunk repair
 (`ECO_REPAIRS` with `trunks`, on with the trunk pass) routes the few trunk nets that the trunk pass left with lower
 wires again alone, with Metal2 and Metal3 kept to zones around their own pins and every other net held (9 in run
-`release-3`, 1 in run `release-4`).
+`release-3`, 1 in run `release-4`, 2 in run `release-4-1`).
 
 The clock trunk nets are routed first and alone after global routing (`TRUNK_PASS=1`, the default), with Metal2 and
 Metal3 kept to zones around their pins (`flow/trunk_route.tcl`, `flow/trunks.tcl`). A trunk over the antenna ratio
 gets diodes there, and the pass runs again in a new session (up to `TRUNK_PASSES`, 4; three in `release-3`, two
-in `release-4`). The
+in `release-4`, one in `release-4-1`). The
 trunks are then held through detailed routing (`flow/trunk_hold.tcl`), whose antenna repair for the other nets is
 left to the ECO. `TRUNK_PASS=0` routes the trunks with the rest, as release 2.0 did (148 of 1,186 with lower wires).
 
@@ -163,24 +164,25 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 
 ## Open items
 
-- Release 5.0 is not built. It is to carry spare cells in the base layers, a metal-only ECO stage tried once on
-  them, and early timing models that no arc makes optimistic. Of these, only the spares' placement script is on
-  main, and it is off (`SPARES = 0`): with it on, legalization moved the cells 50.5 um on average instead of 3.0 and
-  setup repair ended at -4.149 ns, with five repair buffers left unplaced (run `spares-1`); the cause was not found.
-  The early models of release 4.0 give clock-to-output times later than the block's shortest path, at `smp_ready`
+- Spare cells for metal-only changes (`flow/spares.tcl`) are off (`SPARES = 0`). With them on, legalization moved
+  the cells 50.5 um on average and setup repair ended at -4.149 ns (run `spares-1`), before the fence edge step of
+  run `place-5`, whose cause it resembles; they have not been run since. No coverage check, hand-off list or
+  metal-only ECO stage for them exists.
+- The early models of release 4.0 give clock-to-output times later than the block's shortest path, at `smp_ready`
   by 0.251 ns at the slow corner and 0.103 ns at the fast corner, elsewhere by up to 0.083 ns, and `scan_out` in
-  `shift` up to 0.025 ns; they are optimistic for a hold check in the chip, and their input checks are 1 to 3 ps
-  optimistic as well (`idx_data[0]` setup, `bus_in_data[0]` hold). The model comparison takes bit 0 of a few buses
-  only. A coverage check for the spares, a list of them for the hand-off and the metal-only stage do not exist yet.
-- Since commit `355e0cb` the tree step gives a diode to each delay-cell leaf of a trunk net whose loads lie more than
-  100 um apart upright, where two branch nets of release 4.0 went over the antenna ratio and then drove nine cells.
-  On release 4.0's placement the trunk pass then ends in its first session with no net over the ratio and no clock
-  net driving more than eight cells (run `tree-4`). This tree has not been routed in detail or signed off, so
-  `make signoff` on main is not the release 4.0 block, which stays buildable from commit `355e0cb`.
+  `shift` up to 0.025 ns, so they are optimistic for a hold check in the chip, and their input checks are 1 to 3 ps
+  optimistic as well (`idx_data[0]` setup, `bus_in_data[0]` hold). Release 4.1's views are written the same way and
+  were not compared. The model comparison takes bit 0 of a few buses only.
+- One clock branch net of release 4.1, `clock_branch_clk_core_126_net`, drives eight cells and the eight diodes that
+  the tree step put beside them, where the specification ("Clock tree and routing") has a net with a diode at each
+  load drive four cells. Sign-off's electrical check counts the diodes as capacitance and not as fanout and passes,
+  and the own clock check lists the net as information (run `release-4-1`). Why the tree step's grouping left this
+  net whole was not looked into.
 - The balance step only weakens early drivers; it does not strengthen late ones, and the clock gates and inverters
   keep their cells. It judges on the placement estimate, which correlates with global routing at 0.98 per pin once
   the cuts follow the macro rows (run `tree-3`); the rising-edge skew on the extraction (0.287 ns) is 0.03 ns over
-  that at global routing.
+  that at global routing. In release 4.1 the rising-edge skew is 0.400 ns (run `release-4-1`), inside the 0.6 ns
+  of the specification, and was not studied further.
 - FLW message IDs 940 to 945, 950 to 952, 956, 970 and 971 are each used by two files. The input and output loops of
   `scripts/handoff/compare.tcl` have the same shape and were left apart, since they time different checks.
 - The clock trunk rule passes since release 3.0, after five ways that did not (runs `trunk-1`, `trunk-2`, `route-8`,
@@ -195,8 +197,10 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
 - DRC runs the kit's main decks. Its extra-rule decks are left out, as a release run leaves them out for a block of
   this size; one of them had no result after 89 minutes on one thread (run `route-2`), and the other five found
   nothing there.
-- Mutants 5, 99 and 101 survive; none changes the ports, and the reasons are given on the
+- Mutant 5 survives; it changes no port, and the reason is given on the
   [verification page](doc/verification.rst). The mutation check reads the RTL without its assertions, so the
   assertions that test the clock-gating and macro-enable rules cannot catch mutants there.
 - The hand-off netlists were not simulated. The views' own capacitance count (`views_*.txt`) is the timer's, which
   does not read the SRAM's bus-level output limit.
+- The reset-access bench (`tb/cfw_reset_access.sv`) forces two orders of reset arrival at the register port. No other
+  reset-domain crossing is searched, by the sign-off command or by the project.
