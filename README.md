@@ -168,11 +168,11 @@ Results go to `build/flow`. Runs repeat exactly at a fixed `NUM_CORES` (8 by def
   the cells 50.5 um on average and setup repair ended at -4.149 ns (run `spares-1`), before the fence edge step of
   run `place-5`, whose cause it resembles; they have not been run since. No coverage check, hand-off list or
   metal-only ECO stage for them exists.
-- The early models of release 4.0 give clock-to-output times later than the block's shortest path, at `smp_ready`
-  by 0.251 ns at the slow corner and 0.103 ns at the fast corner, elsewhere by up to 0.083 ns, and `scan_out` in
-  `shift` up to 0.025 ns, so they are optimistic for a hold check in the chip, and their input checks are 1 to 3 ps
-  optimistic as well (`idx_data[0]` setup, `bus_in_data[0]` hold). Release 4.1's views are written the same way and
-  were not compared. The model comparison takes bit 0 of a few buses only.
+- The early models give clock-to-output times later than the block's shortest path, at `smp_ready` by 0.229 ns at
+  the slow corner and 0.095 ns at the fast corner, elsewhere by up to 0.082 ns, and `scan_out` in `shift` up to
+  0.025 ns (run `release-4-1`, the views' comparison with the routed block, given in the integration notes), so
+  they are optimistic for a hold check in the chip. The comparison takes bit 0 of a few buses only, and on release
+  4.0's views the input checks were 1 to 3 ps optimistic as well (`idx_data[0]` setup, `bus_in_data[0]` hold).
 - One clock branch net of release 4.1, `clock_branch_clk_core_126_net`, drives eight cells and the eight diodes that
   the tree step put beside them, where the specification ("Clock tree and routing") has a net with a diode at each
   load drive four cells. Sign-off's electrical check counts the diodes as capacitance and not as fanout and passes,
